@@ -1,0 +1,316 @@
+Holtite-DPD specification
+=========================
+
+Holtite-DPD is the transmit front end of a 60 GHz single-carrier link (IEEE 802.15.3e).
+It takes coded bits from the LDPC encoder, frames and maps them to chips, resamples the chips from 1.76 Gchip/s to 4.224 GS/s and predistorts the samples for the power amplifier before they leave for the DAC serializer.
+An adapter compares captured predistorter inputs with the observation receiver's samples and trains the predistorter's lookup tables by LMS.
+The block is one flat level, ``holtite_dpd``, in ASAP7 at 1.056 GHz, with about 50,000 standard cells and 13 SRAM macros.
+Ports and registers are given in the interface document.
+
+This document fixes every number that verification needs.
+The reference model (``model/``) implements it bit for bit.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - use
+   * - ``core``
+     - ``core_clk``
+     - 947 ps (1.056 GHz)
+     - main clock, from the chip PLL (DAC rate / 4)
+   * - ``obs``
+     - ``obs_clk``
+     - 947 ps
+     - forwarded by the observation ADC, unknown phase, asynchronous to ``core``
+   * - ``enc``
+     - ``enc_clk``
+     - 4.0 ns
+     - encoder stream, asynchronous
+   * - ``cfg``
+     - ``cfg_clk``
+     - 10.0 ns
+     - register port, asynchronous
+   * - ``scan``
+     - ``scan_clk``
+     - 10.0 ns
+     - scan shift only
+
+The modes are functional (``func``) and scan shift (``shift``).
+Each functional clock passes a clock multiplexer right after its port, which selects ``scan_clk`` while ``scan_mode`` is high.
+Setup uncertainty is 28 ps and hold uncertainty 8 ps on every clock.
+
+Data path
+---------
+
+Frames and blocks
+~~~~~~~~~~~~~~~~~
+
+A frame is a whole number B of 512-chip blocks, followed by F flush chips of value zero.
+Each block is the 64-chip unique word followed by 448 chips of data and, when pilots are enabled, pilot words.
+With pilots enabled, block chips k = 120 to 127, 184 to 191, and so on up to 504 to 511 (the last eight chips of each 64-chip group after the unique word) carry the 8-chip pilot word, so a block then has 392 data chips.
+
+The frame ends with the block in which the last bit of the word marked by ``enc_tlast`` is mapped.
+Data chips after that bit, to the end of the block, are zero chips (value 0 + 0j).
+The unique word and the pilot words are sent in every block, including the last.
+
+Then F = T + ((5 - (512 B + T) mod 5) mod 5) flush chips of value zero follow, where T is the number of taps per resampler phase (``TAPS``).
+The frame thus has C = 512 B + F chips, a multiple of 5, and occupies L = 3 C / 5 core cycles at the resampler and at the DAC.
+With T = 8 and B = 1, F = 8, C = 520 and L = 312.
+
+The modulation (CTRL.MOD), the pilot enable (CTRL.PILOTS) and the bypass (CTRL.BYPASS) are sampled when a frame starts and hold for the whole frame.
+
+Chip values
+~~~~~~~~~~~
+
+Chips are complex integers with each component in -3 to +3.
+Bits are taken from each 64-bit word starting at bit 0, and a chip never straddles two words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - modulation
+     - CTRL.MOD
+     - bits per chip
+     - chip value for bits b0, b1, b2, b3 (b0 first)
+   * - pi/2-BPSK
+     - 0
+     - 1
+     - d = +3 for b0 = 0, -3 for b0 = 1, then rotated by j^(k mod 4)
+   * - QPSK
+     - 1
+     - 2
+     - I = +2 for b0 = 0, -2 for b0 = 1; Q likewise from b1
+   * - 16-QAM
+     - 2 or 3
+     - 4
+     - I from (b0, b1): 00 is -3, 01 is -1, 11 is +1, 10 is +3; Q likewise from (b2, b3)
+
+Here k is the chip's index within its block (0 to 511).
+Rotation by j^(k mod 4) maps d to (d, 0), (0, d), (-d, 0) and (0, -d) for k mod 4 = 0, 1, 2 and 3.
+
+The unique word is the Golay sequence a64 and the pilot word is its first eight chips (a8).
+With a0 = b0 = (+1), a(n+1) is a(n) followed by b(n), and b(n+1) is a(n) followed by -b(n).
+Written as bits (1 for -1), chip 0 first, a64 is::
+
+   0001001000011101000100101110001000010010000111011110110100011101
+
+Both are sent as pi/2-BPSK with d = +3 for a bit of 0 and -3 for a bit of 1, rotated by the chip's block index like data.
+
+Chip pacing
+~~~~~~~~~~~
+
+Chips enter the resampler at five per three cycles.
+In frame cycle n (0 to L - 1) the chips with indices ceil(5n/3) to ceil(5(n+1)/3) - 1 enter, that is two, two and one chip in turn.
+Chip c therefore enters in cycle floor(3c/5).
+
+The framer starts a frame when a word is available, no copy holds the lanes (see Copy) and the previous frame's L cycles have ended.
+Back-to-back frames follow with no idle cycle.
+When the FIFO is empty at the moment a data chip needs a new word, the frame is cut: that chip and every later data chip of the current block are zero chips, the frame ends with that block (and its flush chips), the sticky underrun flag (STATUS.UNDERRUN) is set, and the remaining words of the cut frame, up to and including the one marked by ``enc_tlast``, are discarded as they arrive.
+A frame cut by a reset of ``enc`` ends in the same way.
+
+Resampler
+~~~~~~~~~
+
+The resampler interpolates by 12 and decimates by 5 with a root-raised-cosine filter of roll-off 0.25.
+Output sample m of a frame (m = 0 to 4L - 1) lies at 5m/12 chips and is
+
+   S(m) = sum over k = 0 to T - 1 of c[floor(5m/12) - k] * h[(5m mod 12) + 12k]
+
+where c[j] is chip j of the frame (complex), zero for j < 0, and h is the integer coefficient table below.
+The output x(m) has 12-bit signed I and Q: x = sat12((S + 1) >> 1), with an arithmetic shift and saturation to -2048 to +2047 on each component.
+Samples before the first chip of a frame are zero.
+In core cycle n of the frame, lane l (0 to 3) carries x(4n + l).
+
+The coefficient table has 12T entries, h[j] = round(511 r(t_j) / r(0)) with t_j = (j - 6T)/12 chips and r the root-raised-cosine impulse response of roll-off 0.25 at unit chip period.
+``model/coefficients.py`` computes it and writes ``rtl/resampler_coeffs.sv``.
+For T = 8 the table (j = 0 to 95) is::
+
+   10 10 8 5 1 -4 -9 -14 -18 -20 -22 -21 -18 -13 -6 3 12 22 31 39 43 45 43 36
+   25 11 -7 -26 -46 -65 -81 -93 -98 -95 -83 -62 -31 10 58 114 174 236 297 356 408 451 484 504
+   511 504 484 451 408 356 297 236 174 114 58 10 -31 -62 -83 -95 -98 -93 -81 -65 -46 -26 -7 11
+   25 36 43 45 43 39 31 22 12 3 -6 -13 -18 -21 -22 -20 -18 -14 -9 -4 1 5 8 10
+
+The largest sum of magnitudes over one phase is 836, so S stays within plus or minus 2,508 and x never saturates for legal chips.
+
+Predistorter
+~~~~~~~~~~~~
+
+Each lane computes a two-tap memory polynomial in LUT form:
+
+   Y(m) = x(m) G0[bin(x(m))] + x(m-1) G1[bin(x(m-1))]
+
+with complex products, x(-1) = 0 at the start of a frame, and x(m-1) of lane 0 taken from lane 3 of the previous cycle.
+
+* The magnitude estimate is mag = max(|I|, |Q|) + (min(|I|, |Q|) >> 1), and bin = min(63, mag >> 5).
+* A gain is 14-bit signed I and Q, with unity at 4096. A LUT word holds I in bits 13 to 0 and Q in bits 27 to 14.
+* The DAC sample is sat10((Y + 8192) >> 14) on each component, with an arithmetic shift and saturation to -512 to +511.
+* In bypass, G0 is 4096 + 0j and G1 is zero for the whole frame, whatever the lane macros hold.
+
+Each lane has its own G0 and G1 macro (``fakeram7_64x28``).
+Between frames ``dac_valid`` is low and ``dac_i`` and ``dac_q`` are zero.
+During a frame ``dac_valid`` is high for exactly L consecutive cycles, carrying x(4n + l) predistorted in lane l of cycle n.
+
+Latency
+~~~~~~~
+
+The pipeline from the resampler's input register to the DAC output registers has 12 stages: chip window, coefficient select and tap products, partial sums, final sum and x register (the capture tap), magnitude and bin with the LUT address registers, macro read, gain registers, three stages of complex multiplication, tap sum with rounding and saturation, and the DAC output registers.
+The latency is counted from the cycle in which the resampler's input register first holds chips of a frame (counted as 1) to the cycle in which ``dac_valid`` first rises, so it is 12.
+The limit is 16 cycles, set by the link's turnaround guard.
+Register TX_LATENCY reports the count measured on the last frame.
+
+Adapter
+-------
+
+Run
+~~~
+
+A run is started by COMMAND.START and is refused (STATUS.START_REFUSED is set, nothing else changes) while any of these holds: a run is busy, a copy is pending, the master is dirty, CTRL.BYPASS is set, or a done toggle of an earlier run is still outstanding.
+Writes to CTRL.BYPASS are ignored while a run is busy.
+
+A run has these phases:
+
+1. Arm. The run waits for the next block start.
+2. Input capture. From the core cycle that carries the first sample of a block (frame cycle floor(1536 b / 5) of block b), 128 consecutive cycles of x (512 samples, x_cap(0) to x_cap(511), sample 4w + l in cycle w, lane l) are written to the two input capture macros. In the same first cycle a trigger toggle is sent to the obs domain.
+3. Observation capture. After the synchronized trigger, the obs side counts OBS_DELAY obs cycles and then captures 128 consecutive cycles of the observation bus (512 samples z_cap(0) to z_cap(511), sample 4w + l from word w, lane l). ``obs_valid`` must be high in each of the 128 cycles. The first cycle with ``obs_valid`` low ends the observation capture with a gap error. Either way a done toggle, with the error bit, returns to core.
+4. Alignment and LMS, below.
+
+The run ends with a result in STATUS.RESULT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - result
+     - master
+   * - 1
+     - success
+     - updated, dirty set
+   * - 2
+     - gap in ``obs_valid``
+     - unchanged
+   * - 3
+     - no done toggle within OBS_DELAY + 192 core cycles of the trigger
+     - unchanged
+   * - 4
+     - alignment peak below ALIGN_MIN
+     - unchanged
+   * - 5
+     - aborted by COMMAND.ABORT
+     - unchanged if the LMS had not begun, otherwise partly updated and dirty set
+   * - 6
+     - cut by a reset of ``obs``
+     - unchanged
+
+After a timeout, an abort or any result other than success, the obs side may still be capturing.
+A new start is refused until its done toggle has returned (STATUS.DONE_OUTSTANDING low), or until a reset of ``core`` or ``obs`` has cleared both ends.
+
+Alignment
+~~~~~~~~~
+
+Alignment correlates the signs of the first 64 captured inputs with the observation capture at lags 0 to 63.
+For a component v, s(v) is +1 for v >= 0 and -1 for v < 0, and sx(n) = s(xI) + j s(xQ), sz(k) likewise.
+
+   R(lag) = sum over n = 0 to 63 of sz(n + lag) conj(sx(n))
+
+The metric is M(lag) = max(|Re R|, |Im R|) + (min(|Re R|, |Im R|) >> 1), which does not depend on a rotation of the observation path by a multiple of 90 degrees and varies little in between.
+The chosen lag is the smallest lag with the largest metric, and the run fails with result 4 if that metric is below ALIGN_MIN.
+ALIGN reports the lag and its metric after every run that reached alignment.
+
+LMS
+~~~
+
+The LMS runs over the fixed span n = 1 to 448, in order of n, so that the result does not depend on where the observation window started.
+Pair 0 is left out because x(-1) is not captured, and the highest observation index used is 448 + 63 = 511.
+For each n, with z = z_cap(n + lag), k = NORM and s = STEP.SHIFT:
+
+* kz = ((kI zI - kQ zQ) + 128) >> 8 and ((kI zQ + kQ zI) + 128) >> 8
+* e = sat14(x(n) - kz)
+* d0 = sat14(rs(e conj(x(n)), s)) and d1 = sat14(rs(e conj(x(n-1)), s)), where rs(v, s) = (v + 2^(s-1)) >> s on each component, and e conj(x) = (eI xI + eQ xQ) + j (eQ xI - eI xQ)
+* G0[bin(x(n))] = sat14(G0[bin(x(n))] + d0) and G1[bin(x(n-1))] = sat14(G1[bin(x(n-1))] + d1)
+
+sat14 saturates each component to -8192 to +8191, and all shifts are arithmetic.
+Each update sees every earlier update of the same table, as in a sequential loop.
+The master pair (two ``fakeregfile_64x64``) holds G0 and G1 in bits 27 to 0 of each word; bits 63 to 28 are written as zero.
+
+Copy
+~~~~
+
+A copy is requested by COMMAND.COPY, or after a successful run when CTRL.AUTO_COPY is set.
+It is refused (STATUS.COPY_REFUSED) while a run is busy or a copy is already pending.
+A copy writes master G0 into the four lanes' G0 macros and master G1 into their G1 macros, bins 0 to 63, and then clears the master-dirty flag.
+
+The copy waits for the end of the current frame.
+Each lane macro is then written in the 64 cycles that follow its last read of that frame, and the next frame's first read follows the 64th write.
+So between two frames that a copy separates, ``dac_valid`` is low for exactly 64 cycles when the second frame's data is waiting.
+With no frame running, the copy starts at once and a frame that becomes ready waits for it.
+
+Master ownership
+~~~~~~~~~~~~~~~~
+
+The adapter owns the master pair and the three capture macros from an accepted start until the run's result, and the master during a copy.
+A register access to an owned resource completes at once: a read returns zero, a write is dropped, and both set the sticky STATUS.BUSY_ACCESS.
+A register write to the master sets the master-dirty flag.
+
+Bypass
+~~~~~~
+
+A reset of ``core`` sets CTRL.BYPASS, because the lane macros hold no defined data until the first copy.
+The intended sequence is: write the master, request a copy, clear CTRL.BYPASS, then start runs.
+
+Resets
+------
+
+Each domain has its own active-low reset, released through a reset synchronizer in its domain.
+A crossing is never reset on one side only.
+A reset of either side of a crossing clears both ends of it, and the side that is in reset holds its crossing state unchanged until the far end has stopped using it.
+The far end sees the reset through a two-flop synchronizer, so the assertion too is synchronous wherever logic runs.
+Each crossing's port stays closed after release until both ends have left reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - effect
+   * - ``core_rst_n``
+     - 4 core cycles
+     - all core logic and every crossing's core end; the FIFO's pointer sets on both sides; the enc side drops the rest of a frame that was being received (words up to and including the one marked by ``enc_tlast``); the obs capture ends; the register port's handshake, both ends. Registers return to their reset values and CTRL.BYPASS is set. Macro contents are kept.
+   * - ``enc_rst_n``
+     - 4 enc cycles
+     - the FIFO, both pointer sets; a frame in progress is cut as for an underrun. ``enc_tready`` is low until both ends of the FIFO are out of reset.
+   * - ``obs_rst_n``
+     - 4 obs cycles
+     - the obs capture, both ends of the trigger and done toggles; a run that waits for the observation ends with result 6.
+   * - ``cfg_rst_n``
+     - 4 cfg cycles
+     - the register port's handshake, both ends. Core registers are kept.
+
+Once a reset is released, each affected crossing reopens within 16 cycles of the slower of its two clocks.
+Resets may be asserted together, in any order, and at any point of a transfer.
+
+Test
+----
+
+Full scan replaces every flip-flop but the reset synchronizers' with a scan flip-flop.
+Sixteen chains, none mixing clock domains, run from ``scan_in`` to ``scan_out`` while ``scan_mode`` and ``scan_en`` are high.
+``scan_out`` is low while ``scan_mode`` is low.
+In scan mode every reset synchronizer passes its port's reset directly.
+
+Verification
+------------
+
+The reference model writes the bench's vectors into ``tests/cases/``.
+The bench drives all four functional clocks at their periods and closes the adaptation loop through a power amplifier model on the observation bus:
+
+* r = max(|dI|, |dQ|) + (min(|dI|, |dQ|) >> 1) of the DAC sample d
+* g = PA_GAIN[min(r >> 4, 47)], a table of 48 gains in units of 1/256, written by the model for each case
+* zI = sat8((g (c dI - s dQ) + 2^17) >> 18) and zQ = sat8((g (s dI + c dQ) + 2^17) >> 18), with the rotation (c, s) in units of 1/256 and sat8 to -128 to +127
+* the observation stream is this function of the DAC stream delayed by a whole number of samples, zero outside frames
+
+With the reset value of NORM (16 + 0j), kz matches x for an amplifier with unity gain and no rotation.
