@@ -12,6 +12,10 @@ module dpd_lane #(
   input  logic signed [11:0] current_q,
   input  logic signed [11:0] previous_i,
   input  logic signed [11:0] previous_q,
+  input  logic [11:0]        current_absolute_i,
+  input  logic [11:0]        current_absolute_q,
+  input  logic [11:0]        previous_absolute_i,
+  input  logic [11:0]        previous_absolute_q,
 
   input  logic               lut_we,
   input  logic [5:0]         lut_addr,
@@ -35,6 +39,8 @@ module dpd_lane #(
 
   logic signed [11:0] earlier_i;
   logic signed [11:0] earlier_q;
+  logic [11:0]        earlier_absolute_i;
+  logic [11:0]        earlier_absolute_q;
   logic [5:0]         current_bin;
   logic [5:0]         previous_bin;
 
@@ -116,30 +122,38 @@ module dpd_lane #(
   if (PREVIOUS_REGISTERED) begin : linked
     logic signed [11:0] linked_i;
     logic signed [11:0] linked_q;
+    logic [11:0]        linked_absolute_i;
+    logic [11:0]        linked_absolute_q;
 
     always_ff @(posedge gated_clk) begin
       linked_i <= previous_i;
       linked_q <= previous_q;
+      linked_absolute_i <= previous_absolute_i;
+      linked_absolute_q <= previous_absolute_q;
     end
 
     assign earlier_i = x_first ? 12'sd0 : linked_i;
     assign earlier_q = x_first ? 12'sd0 : linked_q;
+    assign earlier_absolute_i = x_first ? 12'd0 : linked_absolute_i;
+    assign earlier_absolute_q = x_first ? 12'd0 : linked_absolute_q;
   end else begin : direct
     assign earlier_i = previous_i;
     assign earlier_q = previous_q;
+    assign earlier_absolute_i = previous_absolute_i;
+    assign earlier_absolute_q = previous_absolute_q;
   end
 
-  // stage 5, bins and macro address registers
+  // stage 5, bins and macro address registers, from magnitudes that the x stage registers beside x
   magnitude_bin current_magnitude (
-    .sample_i (current_i),
-    .sample_q (current_q),
-    .bin      (current_bin)
+    .absolute_i (current_absolute_i),
+    .absolute_q (current_absolute_q),
+    .bin        (current_bin)
   );
 
   magnitude_bin previous_magnitude (
-    .sample_i (earlier_i),
-    .sample_q (earlier_q),
-    .bin      (previous_bin)
+    .absolute_i (earlier_absolute_i),
+    .absolute_q (earlier_absolute_q),
+    .bin        (previous_bin)
   );
 
   always_ff @(posedge gated_clk) begin

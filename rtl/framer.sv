@@ -1,5 +1,5 @@
 module framer #(
-  parameter int TAPS = 8
+  parameter int TAPS = 6
 ) (
   input  logic              clk,
   input  logic              rst,
@@ -40,11 +40,12 @@ module framer #(
   logic        opening;
   logic [1:0]  phase;
   logic [8:0]  index;
+  logic [8:0]  index_second;
   logic        flushing;
   logic [3:0]  flush_count;
   logic        live;
   logic [63:0] word;
-  logic [6:0]  bits_left;
+  logic [6:0]  chips_left;
   logic        word_last;
   logic        flushed;
   logic        discard;
@@ -53,21 +54,47 @@ module framer #(
   logic        pilots;
   logic        bypass;
 
-  logic              next_live;
-  logic              next_flushing;
-  logic [3:0]        next_flush_count;
-  logic [8:0]        next_index;
-  logic [63:0]       next_word;
-  logic [6:0]        next_bits_left;
-  logic              next_word_last;
-  logic              data_pop;
-  logic              cut;
+  logic              pair;
+  logic              data_first;
+  logic              data_second;
+  logic              available;
+  logic              empty;
+  logic              single;
+  logic              double;
+  logic              take_first;
+  logic              need_first;
+  logic              last_first;
+  logic              cut_first;
+  logic              live_second;
+  logic              take_second;
+  logic              need_second;
+  logic              last_second;
+  logic              cut_second;
+  logic              live_after;
+  logic              follows;
+  logic              refill_second;
+  logic              flush_second;
   logic              block_seen;
+  logic              cut;
+  logic [3:0]        bits_first;
+  logic [3:0]        bits_second;
+  logic [3:0]        fifo_following;
+  logic [3:0]        word_following;
+  logic [5:0]        value_first;
+  logic [5:0]        value_second;
   logic signed [2:0] slot_i [2];
   logic signed [2:0] slot_q [2];
+  logic [3:0]        shift;
+  logic [63:0]       source;
+  logic [6:0]        per_word;
+  logic [6:0]        next_chips_left;
+  logic [63:0]       next_word;
+  logic              next_flushing;
+  logic [3:0]        flush_added;
+  logic [3:0]        next_flush_count;
+  logic [8:0]        step;
   logic              last_cycle;
   logic              discard_pop;
-  logic              discard_next;
   logic              decide;
   logic              copy_now;
   logic              start_now;
@@ -95,117 +122,193 @@ module framer #(
     endcase
   endfunction
 
-  // chip mapping, two chip slots in order
-  always_comb begin
-    logic [6:0]  width;
-    logic [5:0]  pair;
-    logic [3:0]  bits;
-    logic        slot_used;
+  // q in bits 5 to 3, i in bits 2 to 0
+  function automatic logic [5:0] mapped(input logic [1:0] kind, input logic [3:0] bits, input logic [1:0] turn);
+    case (kind)
+      2'd0: mapped = rotated(bits[0], turn);
+      2'd1: mapped = {bits[1] ? -3'sd2 : 3'sd2, bits[0] ? -3'sd2 : 3'sd2};
+      default: mapped = {qam_level(bits[2], bits[3]), qam_level(bits[0], bits[1])};
+    endcase
+  endfunction
 
-    next_index = index;
-    next_flushing = flushing;
-    next_flush_count = flush_count;
-    next_live = live;
-    next_word = word;
-    next_bits_left = bits_left;
-    next_word_last = word_last;
-    data_pop = 1'b0;
-    cut = 1'b0;
-    block_seen = 1'b0;
+  // unique word for chips 0 to 63, pilot word in the last eight chips of each later group
+  function automatic logic [5:0] golay_chip(input logic [8:0] position);
+    logic [5:0] bit_index;
+
+    bit_index = (position[8:6] == 3'd0) ? position[5:0] : {3'd0, position[2:0]};
+    golay_chip = rotated(UNIQUE_WORD[6'd63 - bit_index], position[1:0]);
+  endfunction
+
+  function automatic logic is_data(input logic [8:3] group, input logic with_pilots);
+    is_data = group[8:6] != 3'd0 && !(with_pilots && group[5:3] == 3'b111);
+  endfunction
+
+  function automatic logic [3:0] following(input logic [1:0] kind, input logic [7:1] bits);
+    case (kind)
+      2'd0: following = bits[4:1];
+      2'd1: following = bits[5:2];
+      default: following = bits[7:4];
+    endcase
+  endfunction
+
+  // slot decisions from registered state, the second slot only looks at the first one's flags
+  assign pair = phase != 2'd2;
+  assign data_first = is_data(index[8:3], pilots);
+  assign data_second = is_data(index_second[8:3], pilots);
+  assign available = fifo_valid && !fifo_flush && !flushed;
+  assign empty = chips_left == 7'd0;
+  assign single = chips_left == 7'd1;
+  assign double = chips_left == 7'd2;
+
+  assign take_first = live && data_first;
+  assign need_first = take_first && empty;
+  assign last_first = take_first && single && word_last;
+  assign cut_first = need_first && !available;
+
+  assign follows = live && !last_first && pair && data_second;
+  assign refill_second = follows && (data_first ? single : empty);
+  assign live_second = live && !cut_first && !last_first;
+  assign take_second = live_second && pair && data_second;
+  assign need_second = take_second && refill_second;
+  assign last_second = take_second && word_last && (data_first ? double : single);
+  assign cut_second = need_second && !available;
+  assign live_after = live_second && !cut_second && !last_second;
+
+  assign cut = cut_first || cut_second;
+  assign fifo_pop = (running && available && (need_first || refill_second)) || discard_pop;
+
+  // chip bits, from the word register or straight from the fifo on a refill
+  assign fifo_following = following(modulation, fifo_data[7:1]);
+  assign word_following = following(modulation, word[7:1]);
+  assign bits_first = need_first ? fifo_data[3:0] : word[3:0];
+
+  always_comb begin
+    if (refill_second) begin
+      bits_second = fifo_data[3:0];
+    end else if (need_first) begin
+      bits_second = fifo_following;
+    end else if (take_first) begin
+      bits_second = word_following;
+    end else begin
+      bits_second = word[3:0];
+    end
+  end
+
+  assign value_first = mapped(modulation, bits_first, index[1:0]);
+  assign value_second = mapped(modulation, bits_second, index_second[1:0]);
+
+  // the first slot's chip is the last of its block and the frame has ended
+  assign flush_second = flushing || (index == 9'd511 && !live_second);
+
+  always_comb begin
+    logic [5:0] chip;
+
+    chip = 6'd0;
+    if (flushing) begin
+      chip = 6'd0;
+    end else if (!data_first) begin
+      chip = golay_chip(index);
+    end else if (take_first && !cut_first) begin
+      chip = value_first;
+    end
+    slot_q[0] = chip[5:3];
+    slot_i[0] = chip[2:0];
+
+    chip = 6'd0;
+    if (!pair || flush_second) begin
+      chip = 6'd0;
+    end else if (!data_second) begin
+      chip = golay_chip(index_second);
+    end else if (take_second && !cut_second) begin
+      chip = value_second;
+    end
+    slot_q[1] = chip[5:3];
+    slot_i[1] = chip[2:0];
+  end
+
+  assign block_seen = !flushing && (index == 9'd0 || (pair && index_second == 9'd0 && live_second));
+
+  // word register, selected without fifo_valid since a cut leaves it unused for the rest of the frame
+  always_comb begin
+    logic [1:0] advance;
+
+    if (need_first) begin
+      source = fifo_data;
+      advance = follows ? 2'd2 : 2'd1;
+    end else if (refill_second) begin
+      source = fifo_data;
+      advance = 2'd1;
+    end else begin
+      source = word;
+      advance = 2'(take_first) + 2'(follows);
+    end
 
     case (modulation)
-      2'd0: width = 7'd1;
-      2'd1: width = 7'd2;
-      default: width = 7'd4;
+      2'd0: shift = {advance == 2'd2, advance == 2'd1, 2'b00} >> 2;
+      2'd1: shift = {advance == 2'd2, advance == 2'd1, 2'b00} >> 1;
+      default: shift = {advance == 2'd2, advance == 2'd1, 2'b00};
     endcase
 
-    for (int slot = 0; slot < 2; slot++) begin
-      slot_i[slot] = 3'sd0;
-      slot_q[slot] = 3'sd0;
-      pair = 6'd0;
-      bits = 4'd0;
-      slot_used = (slot == 0) || (phase != 2'd2);
+    next_word = source;
+    if (shift[0]) begin
+      next_word = source >> 1;
+    end
+    if (shift[1]) begin
+      next_word = source >> 2;
+    end
+    if (shift[2]) begin
+      next_word = source >> 4;
+    end
+    if (shift[3]) begin
+      next_word = source >> 8;
+    end
+  end
 
-      if (slot_used && next_flushing) begin
-        if (next_flush_count != 4'(TAPS)) begin
-          next_flush_count = next_flush_count + 4'd1;
-        end
-      end else if (slot_used) begin
-        if (next_index == 9'd0) begin
-          block_seen = 1'b1;
-        end
+  always_comb begin
+    case (modulation)
+      2'd0: per_word = 7'd64;
+      2'd1: per_word = 7'd32;
+      default: per_word = 7'd16;
+    endcase
 
-        if (next_index < 9'd64) begin
-          pair = rotated(UNIQUE_WORD[6'd63 - next_index[5:0]], next_index[1:0]);
-          slot_q[slot] = pair[5:3];
-          slot_i[slot] = pair[2:0];
-        end else if (pilots && next_index[5:3] == 3'b111) begin
-          pair = rotated(UNIQUE_WORD[6'd63 - {3'b000, next_index[2:0]}], next_index[1:0]);
-          slot_q[slot] = pair[5:3];
-          slot_i[slot] = pair[2:0];
-        end else if (next_live) begin
-          // a chip never straddles two words, so an empty word register means a new word
-          if (next_bits_left == 7'd0) begin
-            if (fifo_valid && !fifo_flush && !flushed) begin
-              data_pop = 1'b1;
-              next_word = fifo_data;
-              next_bits_left = 7'd64;
-              next_word_last = fifo_last;
-            end else begin
-              next_live = 1'b0;
-              cut = 1'b1;
-            end
-          end
+    if (need_first) begin
+      next_chips_left = per_word - 7'd1 - 7'(follows);
+    end else if (refill_second) begin
+      next_chips_left = per_word - 7'd1;
+    end else begin
+      next_chips_left = chips_left - 7'(take_first) - 7'(follows);
+    end
+  end
 
-          if (next_live) begin
-            bits = next_word[3:0];
-            case (modulation)
-              2'd0: begin
-                pair = rotated(bits[0], next_index[1:0]);
-                slot_q[slot] = pair[5:3];
-                slot_i[slot] = pair[2:0];
-              end
-              2'd1: begin
-                slot_i[slot] = bits[0] ? -3'sd2 : 3'sd2;
-                slot_q[slot] = bits[1] ? -3'sd2 : 3'sd2;
-              end
-              default: begin
-                slot_i[slot] = qam_level(bits[0], bits[1]);
-                slot_q[slot] = qam_level(bits[2], bits[3]);
-              end
-            endcase
-            next_word = next_word >> width;
-            next_bits_left = next_bits_left - width;
-            if (next_bits_left == 7'd0 && next_word_last) begin
-              next_live = 1'b0;
-            end
-          end
-        end
+  // flush chips after the block in which the frame ended
+  assign step = pair ? 9'd2 : 9'd1;
+  assign next_flushing = flushing || (index == 9'd511 && !live_second) || (pair && index_second == 9'd511 && !live_after);
 
-        if (next_index == 9'd511) begin
-          next_index = 9'd0;
-          if (!next_live) begin
-            next_flushing = 1'b1;
-          end
-        end else begin
-          next_index = next_index + 9'd1;
-        end
-      end
+  always_comb begin
+    if (flushing) begin
+      flush_added = pair ? 4'd2 : 4'd1;
+    end else if (pair && index == 9'd511 && !live_second) begin
+      flush_added = 4'd1;
+    end else begin
+      flush_added = 4'd0;
+    end
+
+    if (flush_count + flush_added >= 4'(TAPS)) begin
+      next_flush_count = 4'(TAPS);
+    end else begin
+      next_flush_count = flush_count + flush_added;
     end
   end
 
   // the last cycle always carries one chip, and at least T flush chips precede its end
   assign last_cycle = running && flushing && phase == 2'd2 && flush_count >= 4'(TAPS - 1);
 
-  // words of a cut frame are dropped through the one marked last
+  // words of a cut frame are dropped through the one marked last, and the next frame waits for the word after it
   assign discard_pop = discard && fifo_valid && !fifo_flush;
-  assign discard_next = discard && !fifo_flush && !(discard_pop && fifo_last);
 
   assign decide = !running || last_cycle;
   assign copy_now = decide && copy_pending && hold_count == 7'd0;
-  assign start_now = decide && !copy_now && fifo_valid && !fifo_flush && !discard_next && hold_count <= COPY_RELEASE;
-
-  assign fifo_pop = (running && data_pop) || discard_pop;
+  assign start_now = decide && !copy_now && fifo_valid && !fifo_flush && !discard && hold_count <= COPY_RELEASE;
 
   // frame state
   always_ff @(posedge clk) begin
@@ -248,23 +351,27 @@ module framer #(
     if (decide) begin
       phase <= 2'd0;
       index <= 9'd0;
+      index_second <= 9'd1;
       flushing <= 1'b0;
       flush_count <= 4'd0;
       live <= 1'b1;
-      bits_left <= 7'd0;
+      chips_left <= 7'd0;
       word_last <= 1'b0;
       modulation <= cfg_mod;
       pilots <= cfg_pilots;
       bypass <= cfg_bypass;
     end else begin
       phase <= (phase == 2'd2) ? 2'd0 : phase + 2'd1;
-      index <= next_index;
+      index <= index + step;
+      index_second <= index_second + step;
       flushing <= next_flushing;
       flush_count <= next_flush_count;
-      live <= next_live;
+      live <= live_after;
       word <= next_word;
-      bits_left <= next_bits_left;
-      word_last <= next_word_last;
+      chips_left <= next_chips_left;
+      if (need_first || refill_second) begin
+        word_last <= fifo_last;
+      end
     end
   end
 

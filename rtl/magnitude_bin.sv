@@ -1,11 +1,9 @@
 module magnitude_bin (
-  input  logic signed [11:0] sample_i,
-  input  logic signed [11:0] sample_q,
-  output logic [5:0]         bin
+  input  logic [11:0] absolute_i,
+  input  logic [11:0] absolute_q,
+  output logic [5:0]  bin
 );
 
-  logic [11:0] absolute_i;
-  logic [11:0] absolute_q;
   logic [11:0] major_i;
   logic [11:0] major_q;
   logic        i_larger;
@@ -13,9 +11,6 @@ module magnitude_bin (
   /* verilator lint_off UNUSEDSIGNAL */
   logic [11:0] magnitude;
   /* verilator lint_on UNUSEDSIGNAL */
-
-  assign absolute_i = sample_i[11] ? 12'(-sample_i) : sample_i;
-  assign absolute_q = sample_q[11] ? 12'(-sample_q) : sample_q;
 
   // both orders are summed beside the compare to keep the adder off the select path
   assign major_i = absolute_i + (absolute_q >> 1);

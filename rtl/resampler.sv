@@ -1,5 +1,5 @@
 module resampler #(
-  parameter int TAPS = 8
+  parameter int TAPS = 6
 ) (
   input  logic              clk,
   input  logic              rst,
@@ -17,6 +17,8 @@ module resampler #(
 
   output logic [47:0]       x_i,
   output logic [47:0]       x_q,
+  output logic [47:0]       x_absolute_i,
+  output logic [47:0]       x_absolute_q,
   output logic              x_valid,
   output logic              x_first,
   output logic              x_block_start,
@@ -33,7 +35,6 @@ module resampler #(
   logic [3:0]              first;
   logic [3:0]              block;
   logic [3:0]              bypass;
-  logic [1:0]              phase_1;
   logic signed [2:0]       window_i [WINDOW];
   logic signed [2:0]       window_q [WINDOW];
   logic signed [11:0]      product_i [4][TAPS];
@@ -73,7 +74,6 @@ module resampler #(
     first <= {first[2:0], chip_first};
     block <= {block[2:0], chip_block};
     bypass <= {bypass[2:0], chip_bypass};
-    phase_1 <= chip_phase;
   end
 
   // stage 1, chip window, newest chip in entry 0
@@ -110,8 +110,16 @@ module resampler #(
       localparam int OFFSET_1 = 3 - (20 + 5 * lane) / 12 + tap;
       localparam int OFFSET_2 = 4 - (40 + 5 * lane) / 12 + tap;
 
+      // every tap has its own copy of the phase, kept apart in synthesis, so that no register drives the whole product array
+      logic [1:0] phase;
+
+      (* keep *)
       always_ff @(posedge gated_clk) begin
-        case (phase_1)
+        phase <= chip_phase;
+      end
+
+      always_ff @(posedge gated_clk) begin
+        case (phase)
           2'd0: begin
             product_i[lane][tap] <= scaled(window_i[OFFSET_0], WEIGHT_0);
             product_q[lane][tap] <= scaled(window_q[OFFSET_0], WEIGHT_0);
@@ -168,15 +176,23 @@ module resampler #(
     /* verilator lint_off UNUSEDSIGNAL */
     logic [SUM_WIDTH:0] total_i;
     logic [SUM_WIDTH:0] total_q;
+    logic [SUM_WIDTH:0] negated_i;
+    logic [SUM_WIDTH:0] negated_q;
     /* verilator lint_on UNUSEDSIGNAL */
 
     // both operands carry a low 1, so bits 14 to 1 hold S + 1 and bits 14 to 2 hold (S + 1) >> 1
     assign total_i = {partial_i[lane][0], 1'b1} + {partial_i[lane][1], 1'b1};
     assign total_q = {partial_q[lane][0], 1'b1} + {partial_q[lane][1], 1'b1};
 
+    // bits 14 to 1 hold -S, and -((S + 1) >> 1) equals (-S) >> 1, so |x| of a negative x needs no second carry chain
+    assign negated_i = {~partial_i[lane][0], 1'b1} + {~partial_i[lane][1], 1'b1} + (SUM_WIDTH+1)'(2);
+    assign negated_q = {~partial_q[lane][0], 1'b1} + {~partial_q[lane][1], 1'b1} + (SUM_WIDTH+1)'(2);
+
     always_ff @(posedge gated_clk) begin
       x_i[12*lane +: 12] <= saturated(total_i[SUM_WIDTH:2]);
       x_q[12*lane +: 12] <= saturated(total_q[SUM_WIDTH:2]);
+      x_absolute_i[12*lane +: 12] <= total_i[SUM_WIDTH] ? limited(negated_i[SUM_WIDTH:2]) : saturated(total_i[SUM_WIDTH:2]);
+      x_absolute_q[12*lane +: 12] <= total_q[SUM_WIDTH] ? limited(negated_q[SUM_WIDTH:2]) : saturated(total_q[SUM_WIDTH:2]);
     end
   end
 
@@ -187,6 +203,15 @@ module resampler #(
       saturated = 12'h800;
     end else begin
       saturated = value[11:0];
+    end
+  endfunction
+
+  // magnitude of a negative x, 2048 when x saturates
+  function automatic logic [11:0] limited(input logic [SUM_WIDTH-2:0] value);
+    if (value[SUM_WIDTH-2:11] != '0) begin
+      limited = 12'h800;
+    end else begin
+      limited = value[11:0];
     end
   endfunction
 

@@ -1,5 +1,5 @@
 module tx_path #(
-  parameter int TAPS = 8
+  parameter int TAPS = 6
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -46,6 +46,8 @@ module tx_path #(
   logic signed [2:0] chip1_i;
   logic signed [2:0] chip1_q;
   logic              x_first;
+  logic [47:0]       x_absolute_i;
+  logic [47:0]       x_absolute_q;
   logic              x_bypass;
   // lanes 1 to 3 carry the same flags as lane 0, so only lane 0's are used
   /* verilator lint_off UNUSEDSIGNAL */
@@ -100,6 +102,8 @@ module tx_path #(
     .chip1_q       (chip1_q),
     .x_i           (x_i),
     .x_q           (x_q),
+    .x_absolute_i  (x_absolute_i),
+    .x_absolute_q  (x_absolute_q),
     .x_valid       (x_valid),
     .x_first       (x_first),
     .x_block_start (x_block_start),
@@ -113,24 +117,28 @@ module tx_path #(
     dpd_lane #(
       .PREVIOUS_REGISTERED (lane == 0)
     ) predistorter (
-      .clk        (clk),
-      .rst        (rst),
-      .test_en    (test_en),
-      .x_valid    (x_valid),
-      .x_first    (x_first),
-      .x_bypass   (x_bypass),
-      .current_i  (x_i[12*lane +: 12]),
-      .current_q  (x_q[12*lane +: 12]),
-      .previous_i (x_i[12*PREVIOUS +: 12]),
-      .previous_q (x_q[12*PREVIOUS +: 12]),
-      .lut_we     (lut_we),
-      .lut_addr   (lut_addr),
-      .lut_g0     (lut_g0),
-      .lut_g1     (lut_g1),
-      .dac_i      (dac_i[10*lane +: 10]),
-      .dac_q      (dac_q[10*lane +: 10]),
-      .dac_valid  (lane_valid[lane]),
-      .dac_first  (lane_first[lane])
+      .clk                 (clk),
+      .rst                 (rst),
+      .test_en             (test_en),
+      .x_valid             (x_valid),
+      .x_first             (x_first),
+      .x_bypass            (x_bypass),
+      .current_i           (x_i[12*lane +: 12]),
+      .current_q           (x_q[12*lane +: 12]),
+      .previous_i          (x_i[12*PREVIOUS +: 12]),
+      .previous_q          (x_q[12*PREVIOUS +: 12]),
+      .current_absolute_i  (x_absolute_i[12*lane +: 12]),
+      .current_absolute_q  (x_absolute_q[12*lane +: 12]),
+      .previous_absolute_i (x_absolute_i[12*PREVIOUS +: 12]),
+      .previous_absolute_q (x_absolute_q[12*PREVIOUS +: 12]),
+      .lut_we              (lut_we),
+      .lut_addr            (lut_addr),
+      .lut_g0              (lut_g0),
+      .lut_g1              (lut_g1),
+      .dac_i               (dac_i[10*lane +: 10]),
+      .dac_q               (dac_q[10*lane +: 10]),
+      .dac_valid           (lane_valid[lane]),
+      .dac_first           (lane_first[lane])
     );
   end
 
