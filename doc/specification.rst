@@ -60,8 +60,9 @@ Data chips after that bit, to the end of the block, are zero chips (value 0 + 0j
 The unique word and the pilot words are sent in every block, including the last.
 
 Then F = T + ((5 - (512 B + T) mod 5) mod 5) flush chips of value zero follow, where T is the number of taps per resampler phase (``TAPS``).
+The block is built with T = 6, the value within the accepted 6 to 10 that comes nearest the planned 50,000 cells at the first synthesis.
 The frame thus has C = 512 B + F chips, a multiple of 5, and occupies L = 3 C / 5 core cycles at the resampler and at the DAC.
-With T = 8 and B = 1, F = 8, C = 520 and L = 312.
+With T = 6 and B = 1, F = 8, C = 520 and L = 312.
 
 The modulation (CTRL.MOD), the pilot enable (CTRL.PILOTS) and the bypass (CTRL.BYPASS) are sampled when a frame starts and hold for the whole frame.
 
@@ -279,7 +280,7 @@ Each crossing's port stays closed after release until both ends have left reset.
      - minimum low time
      - effect
    * - ``core_rst_n``
-     - 4 core cycles
+     - 40 ns (4 cycles of ``cfg_clk``, the slowest clock that shares a crossing with core)
      - all core logic and every crossing's core end; the FIFO's pointer sets on both sides; the enc side drops the rest of a frame that was being received (words up to and including the one marked by ``enc_tlast``); the obs capture ends; the register port's handshake, both ends. Registers return to their reset values and CTRL.BYPASS is set. Macro contents are kept.
    * - ``enc_rst_n``
      - 4 enc cycles
@@ -291,6 +292,9 @@ Each crossing's port stays closed after release until both ends have left reset.
      - 4 cfg cycles
      - the register port's handshake, both ends. Core registers are kept.
 
+The far end learns of a reset two or three of its own cycles after it is asserted, so the minimum low time of each reset covers four cycles of the slowest clock that shares a crossing with it.
+In those first cycles the far end can still complete a transfer.
+In particular, a word accepted on the encoder stream in the first three ``enc_clk`` cycles of a core reset belongs to the frame that the reset cuts, and that frame is dropped through its ``enc_tlast`` word even when the word was its first.
 Once a reset is released, each affected crossing reopens within 16 cycles of the slower of its two clocks.
 Resets may be asserted together, in any order, and at any point of a transfer.
 

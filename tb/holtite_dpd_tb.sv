@@ -1,0 +1,1764 @@
+module holtite_dpd_tb;
+
+  localparam logic [31:0] ID_VALUE = 32'h48445044;
+
+  localparam logic [11:0] ID = 12'h000;
+  localparam logic [11:0] CTRL = 12'h001;
+  localparam logic [11:0] COMMAND = 12'h002;
+  localparam logic [11:0] STATUS = 12'h003;
+  localparam logic [11:0] OBS_DELAY = 12'h005;
+  localparam logic [11:0] NORM = 12'h006;
+  localparam logic [11:0] STEP = 12'h007;
+  localparam logic [11:0] ALIGN = 12'h008;
+  localparam logic [11:0] TX_LATENCY = 12'h009;
+  localparam logic [11:0] MASTER_G0 = 12'h100;
+  localparam logic [11:0] MASTER_G1 = 12'h140;
+  localparam logic [11:0] CAPTURE_A = 12'h200;
+  localparam logic [11:0] CAPTURE_B = 12'h300;
+  localparam logic [11:0] CAPTURE_OBS = 12'h400;
+
+  localparam logic [31:0] START = 32'h1;
+  localparam logic [31:0] COPY = 32'h2;
+  localparam logic [31:0] ABORT = 32'h4;
+
+  localparam logic [31:0] RUN_BUSY = 32'h001;
+  localparam logic [31:0] COPY_PENDING = 32'h002;
+  localparam logic [31:0] MASTER_DIRTY = 32'h004;
+  localparam logic [31:0] DONE_OUTSTANDING = 32'h008;
+  localparam logic [31:0] RESULT = 32'h070;
+  localparam logic [31:0] UNDERRUN = 32'h100;
+  localparam logic [31:0] BUSY_ACCESS = 32'h200;
+  localparam logic [31:0] START_REFUSED = 32'h400;
+  localparam logic [31:0] COPY_REFUSED = 32'h800;
+  localparam logic [31:0] STICKY = 32'hF00;
+
+  localparam int RESULT_SUCCESS = 1;
+  localparam int RESULT_GAP = 2;
+  localparam int RESULT_TIMEOUT = 3;
+  localparam int RESULT_ALIGN = 4;
+  localparam int RESULT_ABORT = 5;
+  localparam int RESULT_OBS_RESET = 6;
+
+  localparam int CANDIDATES = 16;
+  localparam int CHECK_FIRST_WORD = 16;
+  localparam int CHECK_WORDS = 16;
+  localparam int CANDIDATE_LINES = 1 + CHECK_WORDS + 128;
+  localparam int PA_LINES = 53;
+
+  // obs window start chosen so that the window lies inside the candidate range of the vectors
+  localparam int OBS_DELAY_SETTING = 2;
+  localparam int GAP_OBS_DELAY = 24;
+
+  localparam int BOUND_CFG_CYCLES = 24;
+  localparam int EXPECTED_LATENCY = 12;
+  localparam int LATENCY_LIMIT = 16;
+
+  // clocks and resets
+
+  real core_period = 0.947;
+  real obs_phase = 0.31;
+  logic core_clk = 1'b0;
+  logic obs_clk = 1'b0;
+  logic enc_clk = 1'b0;
+  logic cfg_clk = 1'b0;
+  logic scan_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic obs_rst_n = 1'b0;
+  logic enc_rst_n = 1'b0;
+  logic cfg_rst_n = 1'b0;
+  bit obs_running = 1'b1;
+  bit bench_ready = 1'b0;
+
+  // ports
+
+  logic [39:0] dac_i;
+  logic [39:0] dac_q;
+  logic dac_valid;
+  logic [31:0] obs_i;
+  logic [31:0] obs_q;
+  logic obs_valid = 1'b1;
+  logic [63:0] enc_tdata;
+  logic enc_tvalid;
+  logic enc_tlast;
+  logic enc_tready;
+  logic cfg_req = 1'b0;
+  logic cfg_we = 1'b0;
+  logic [11:0] cfg_addr = '0;
+  logic [31:0] cfg_wdata = '0;
+  logic [31:0] cfg_rdata;
+  logic cfg_ack;
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  holtite_dpd dut (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .dac_i      (dac_i),
+    .dac_q      (dac_q),
+    .dac_valid  (dac_valid),
+    .obs_clk    (obs_clk),
+    .obs_rst_n  (obs_rst_n),
+    .obs_i      (obs_i),
+    .obs_q      (obs_q),
+    .obs_valid  (obs_valid),
+    .enc_clk    (enc_clk),
+    .enc_rst_n  (enc_rst_n),
+    .enc_tdata  (enc_tdata),
+    .enc_tvalid (enc_tvalid),
+    .enc_tlast  (enc_tlast),
+    .enc_tready (enc_tready),
+    .cfg_clk    (cfg_clk),
+    .cfg_rst_n  (cfg_rst_n),
+    .cfg_req    (cfg_req),
+    .cfg_we     (cfg_we),
+    .cfg_addr   (cfg_addr),
+    .cfg_wdata  (cfg_wdata),
+    .cfg_rdata  (cfg_rdata),
+    .cfg_ack    (cfg_ack),
+    .scan_clk   (scan_clk),
+    .scan_mode  (scan_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  enc_source u_enc (
+    .clk   (enc_clk),
+    .rst_n (enc_rst_n),
+    .ready (enc_tready),
+    .data  (enc_tdata),
+    .valid (enc_tvalid),
+    .last  (enc_tlast)
+  );
+
+  pa_model u_pa (
+    .core_clk  (core_clk),
+    .obs_clk   (obs_clk),
+    .dac_i     (dac_i),
+    .dac_q     (dac_q),
+    .obs_i     (obs_i),
+    .obs_q     (obs_q)
+  );
+
+  dac_monitor u_dac (
+    .clk       (core_clk),
+    .enable    (bench_ready && core_rst_n),
+    .dac_i     (dac_i),
+    .dac_q     (dac_q),
+    .dac_valid (dac_valid)
+  );
+
+  string test_name = "workload";
+  int seed = 1;
+  int unsigned random_state = 1;
+  int errors = 0;
+  int reset_events = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'h9E3779B9 ^ (seed * 32'h85EBCA6B);
+    if (random_state == 0) begin
+      random_state = 1;
+    end
+  end
+
+  initial begin
+    real high;
+
+    #0.001;
+    high = $floor(core_period * 500.0) / 1000.0;
+    forever begin
+      #(high) core_clk = 1'b1;
+      #(core_period - high) core_clk = 1'b0;
+    end
+  end
+
+  // obs runs at the core period with a fixed phase offset and can be stopped low
+  initial begin
+    real high;
+
+    #0.001;
+    high = $floor(core_period * 500.0) / 1000.0;
+    #(obs_phase);
+    forever begin
+      #(high);
+      if (obs_running) begin
+        obs_clk = 1'b1;
+      end
+      #(core_period - high) obs_clk = 1'b0;
+    end
+  end
+
+  always #2.0 enc_clk = ~enc_clk;
+  always #5.0 cfg_clk = ~cfg_clk;
+
+  // reporting
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 60) begin
+      $display("[%0t] MISMATCH %s", $realtime, message);
+    end
+  endfunction
+
+  task automatic note(input string message);
+    $display("[%0t] %s: %s", $realtime, test_name, message);
+  endtask
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    return low + int'(next_random() % (high - low + 1));
+  endfunction
+
+  task automatic finish_test();
+    repeat (20) @(posedge core_clk);
+    errors += u_dac.idle_errors;
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d mismatches)", errors);
+    end
+    $finish;
+  endtask
+
+  // watchdog
+
+  initial begin
+    #250000.0;
+    fail("watchdog expired");
+    $display("BENCH FAIL (watchdog)");
+    $finish;
+  end
+
+  task automatic core_cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic cfg_cycles(input int count);
+    repeat (count) @(posedge cfg_clk);
+  endtask
+
+  // port rules checked all the time
+
+  int core_low_cfg = 0;
+  int cfg_low_cfg = 0;
+  logic cfg_ack_before = 1'b0;
+
+  always @(posedge cfg_clk) begin
+    core_low_cfg = core_rst_n ? 0 : core_low_cfg + 1;
+    cfg_low_cfg = cfg_rst_n ? 0 : cfg_low_cfg + 1;
+    if (bench_ready && cfg_ack && !cfg_ack_before && (core_low_cfg > 2 || cfg_low_cfg > 2)) begin
+      fail("cfg_ack rose while core or cfg is in reset");
+    end
+    cfg_ack_before = cfg_ack;
+  end
+
+  int core_low_enc = 0;
+  int enc_low_enc = 0;
+
+  always @(posedge enc_clk) begin
+    core_low_enc = core_rst_n ? 0 : core_low_enc + 1;
+    enc_low_enc = enc_rst_n ? 0 : enc_low_enc + 1;
+    if (bench_ready && enc_tready && (core_low_enc > 3 || enc_low_enc > 1)) begin
+      fail("enc_tready high while an end of the FIFO is in reset");
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (bench_ready && scan_out != '0) begin
+      fail($sformatf("scan_out %h in functional mode", scan_out));
+    end
+  end
+
+  // resets
+
+  task automatic reset_core(input int cycles);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    reset_events++;
+    repeat (cycles) @(posedge core_clk);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic reset_obs(input int cycles);
+    @(negedge obs_clk);
+    obs_rst_n = 1'b0;
+    reset_events++;
+    repeat (cycles) @(posedge obs_clk);
+    obs_rst_n = 1'b1;
+  endtask
+
+  task automatic reset_enc(input int cycles);
+    @(negedge enc_clk);
+    enc_rst_n = 1'b0;
+    reset_events++;
+    u_enc.flush();
+    repeat (cycles) @(posedge enc_clk);
+    enc_rst_n = 1'b1;
+  endtask
+
+  task automatic reset_cfg(input int cycles);
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b0;
+    reset_events++;
+    repeat (cycles) @(posedge cfg_clk);
+    cfg_rst_n = 1'b1;
+  endtask
+
+  task automatic reset_everything();
+    core_rst_n = 1'b0;
+    obs_rst_n = 1'b0;
+    enc_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    reset_events++;
+    u_enc.flush();
+    cfg_cycles(6);
+    fork
+      begin
+        @(posedge core_clk);
+        core_rst_n = 1'b1;
+      end
+      begin
+        @(posedge obs_clk);
+        obs_rst_n = 1'b1;
+      end
+      begin
+        @(posedge enc_clk);
+        enc_rst_n = 1'b1;
+      end
+      begin
+        @(posedge cfg_clk);
+        cfg_rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  // register port
+
+
+  task automatic cfg_access(input bit write, input logic [11:0] address, input logic [31:0] value,
+                            output logic [31:0] read_data, input bit bounded = 1'b1);
+    int cycles;
+    int resets_before;
+
+    resets_before = reset_events;
+    @(negedge cfg_clk);
+    cfg_we = write;
+    cfg_addr = address;
+    cfg_wdata = value;
+    cfg_req = 1'b1;
+    cycles = 0;
+    do begin
+      @(posedge cfg_clk);
+      cycles++;
+    end while (!cfg_ack && cycles < 2000);
+    read_data = cfg_rdata;
+    if (!cfg_ack) begin
+      // the port is dead, so stop here rather than time out on every later access
+      fail($sformatf("no cfg_ack for %s of 0x%03h", write ? "write" : "read", address));
+      $display("BENCH FAIL (register port hung)");
+      $finish;
+    end else if (bounded && reset_events == resets_before && cycles > BOUND_CFG_CYCLES) begin
+      fail($sformatf("cfg_ack after %0d cfg cycles for 0x%03h, bound %0d", cycles, address, BOUND_CFG_CYCLES));
+    end
+    if (cfg_ack && write && cfg_rdata != '0) begin
+      fail($sformatf("cfg_rdata %h on a write acknowledge", cfg_rdata));
+    end
+
+    @(negedge cfg_clk);
+    cfg_req = 1'b0;
+    cycles = 0;
+    do begin
+      @(posedge cfg_clk);
+      cycles++;
+    end while (cfg_ack && cycles < 2000);
+    if (cfg_ack) begin
+      fail($sformatf("cfg_ack stuck high after 0x%03h", address));
+    end else if (bounded && reset_events == resets_before && cycles > BOUND_CFG_CYCLES) begin
+      fail($sformatf("cfg_ack fell after %0d cfg cycles", cycles));
+    end
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] ignored;
+    cfg_access(1'b1, address, value, ignored);
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] value);
+    cfg_access(1'b0, address, '0, value);
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] mask,
+                                 input logic [31:0] expected, input string label);
+    logic [31:0] value;
+    read_register(address, value);
+    if ((value & mask) !== (expected & mask)) begin
+      fail($sformatf("%s: register 0x%03h reads %h, expected %h (mask %h)", label, address, value, expected, mask));
+    end
+  endtask
+
+  task automatic read_status(output logic [31:0] value);
+    read_register(STATUS, value);
+  endtask
+
+  task automatic expect_status(input logic [31:0] mask, input logic [31:0] expected, input string label);
+    expect_register(STATUS, mask, expected, label);
+  endtask
+
+  function automatic logic [31:0] result_field(input int code);
+    return 32'(code) << 4;
+  endfunction
+
+  function automatic logic [31:0] ctrl_value(input int mod, input bit pilots, input bit bypass, input bit auto_copy = 1'b0);
+    return {27'd0, auto_copy, pilots, 2'(mod), bypass};
+  endfunction
+
+  task automatic clear_sticky();
+    write_register(STATUS, STICKY);
+  endtask
+
+  // poll until the status bits under mask read as expected
+  task automatic wait_status(input logic [31:0] mask, input logic [31:0] expected, input int max_polls,
+                             input string label, output logic [31:0] value);
+    int polls;
+    polls = 0;
+    do begin
+      read_status(value);
+      polls++;
+    end while ((value & mask) != (expected & mask) && polls < max_polls);
+    if ((value & mask) != (expected & mask)) begin
+      fail($sformatf("%s: STATUS %h never reached %h under mask %h", label, value, expected, mask));
+    end
+  endtask
+
+  task automatic wait_run_end(input string label, output int result);
+    logic [31:0] value;
+    wait_status(RUN_BUSY, 32'h0, 200, label, value);
+    result = int'((value & RESULT) >> 4);
+    if (result == 0) begin
+      fail($sformatf("%s: RUN_BUSY low with no RESULT (STATUS %h)", label, value));
+      read_status(value);
+      result = int'((value & RESULT) >> 4);
+      note($sformatf("%s: STATUS %h on the next read", label, value));
+    end
+  endtask
+
+  task automatic command(input logic [31:0] bits);
+    write_register(COMMAND, bits);
+  endtask
+
+  // case vectors
+
+  logic [64:0] words [0:4095];
+  logic [79:0] frames [0:255];
+  logic [79:0] expected [0:65535];
+  logic [27:0] masters [0:1023];
+  logic [31:0] pa_table [0:511];
+  logic [63:0] adapt_table [0:16383];
+
+  task automatic load_case(input string name, input bit has_master, input bit has_adapt);
+    string folder;
+    folder = {"tests/cases/", name, "/"};
+    $readmemh({folder, "words.hex"}, words);
+    $readmemh({folder, "frames.hex"}, frames);
+    $readmemh({folder, "dac.hex"}, expected);
+    if (has_master) begin
+      $readmemh({folder, "master.hex"}, masters);
+    end
+    if (has_adapt) begin
+      $readmemh({folder, "pa.hex"}, pa_table);
+      $readmemh({folder, "adapt.hex"}, adapt_table);
+    end
+  endtask
+
+  function automatic int frame_first_word(input int frame);
+    return int'(frames[frame][63:48]);
+  endfunction
+
+  function automatic int frame_word_count(input int frame);
+    return int'(frames[frame][47:32]);
+  endfunction
+
+  function automatic int frame_first_line(input int frame);
+    return int'(frames[frame][31:16]);
+  endfunction
+
+  function automatic int frame_length(input int frame);
+    return int'(frames[frame][15:0]);
+  endfunction
+
+  task automatic send_words(input int frame, input int first, input int count);
+    for (int i = first; i < first + count; i++) begin
+      u_enc.push(words[frame_first_word(frame) + i]);
+    end
+  endtask
+
+  task automatic send_frame(input int frame);
+    send_words(frame, 0, frame_word_count(frame));
+  endtask
+
+  task automatic load_master(input int table_index);
+    for (int b = 0; b < 64; b++) begin
+      write_register(MASTER_G0 + 12'(b), {4'd0, masters[128 * table_index + b]});
+    end
+    for (int b = 0; b < 64; b++) begin
+      write_register(MASTER_G1 + 12'(b), {4'd0, masters[128 * table_index + 64 + b]});
+    end
+  endtask
+
+  task automatic check_master_table(input logic [27:0] reference [0:127], input string label);
+    logic [31:0] value;
+    int wrong;
+    wrong = 0;
+    for (int i = 0; i < 128; i++) begin
+      read_register(MASTER_G0 + 12'(i), value);
+      if (value !== {4'd0, reference[i]}) begin
+        wrong++;
+        if (wrong <= 4) begin
+          fail($sformatf("%s: master %s bin %0d reads %h, expected %h", label, i < 64 ? "G0" : "G1", i % 64,
+                         value, reference[i]));
+        end
+      end
+    end
+    if (wrong > 4) begin
+      fail($sformatf("%s: %0d master words differ in all", label, wrong));
+    end
+  endtask
+
+  task automatic check_master(input int table_index, input string label);
+    logic [27:0] reference [0:127];
+    for (int i = 0; i < 128; i++) begin
+      reference[i] = masters[128 * table_index + i];
+    end
+    check_master_table(reference, label);
+  endtask
+
+  task automatic copy_and_wait(input string label);
+    logic [31:0] value;
+    command(COPY);
+    wait_status(COPY_PENDING, 32'h0, 100, label, value);
+    if (value & (MASTER_DIRTY | COPY_REFUSED)) begin
+      fail($sformatf("%s: STATUS %h after the copy", label, value));
+    end
+  endtask
+
+  task automatic prepare_lanes(input int table_index, input int mod, input bit pilots);
+    write_register(CTRL, ctrl_value(mod, pilots, 1'b1));
+    load_master(table_index);
+    copy_and_wait("copy of the loaded master");
+    write_register(CTRL, ctrl_value(mod, pilots, 1'b0));
+  endtask
+
+  // dac stream against the vectors
+
+  int next_run = 0;
+
+  task automatic wait_runs(input int count, input int max_cycles, input string label);
+    int waited;
+    waited = 0;
+    while (u_dac.runs < count && waited < max_cycles) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (u_dac.runs < count) begin
+      fail($sformatf("%s: %0d dac_valid runs seen, %0d expected", label, u_dac.runs, count));
+    end
+  endtask
+
+  task automatic wait_rise(input int max_cycles, input string label);
+    int waited;
+    waited = 0;
+    while (!u_dac.in_run && waited < max_cycles) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!u_dac.in_run) begin
+      fail($sformatf("%s: dac_valid did not rise", label));
+    end
+  endtask
+
+  function automatic int compare_samples(input int sample_index, input int frame, input int offset, input int count,
+                                         input bit quiet, input string label);
+    int wrong;
+    logic [79:0] seen;
+    logic [79:0] want;
+    wrong = 0;
+    for (int n = 0; n < count; n++) begin
+      seen = u_dac.samples[(sample_index + n) % u_dac.SAMPLES];
+      want = expected[frame_first_line(frame) + offset + n];
+      if (seen !== want) begin
+        wrong++;
+        if (!quiet && wrong <= 3) begin
+          for (int lane = 0; lane < 4; lane++) begin
+            if (seen[10*lane +: 10] !== want[10*lane +: 10] || seen[40 + 10*lane +: 10] !== want[40 + 10*lane +: 10]) begin
+              fail($sformatf("%s: frame %0d cycle %0d lane %0d dac (%0d, %0d), model (%0d, %0d)", label, frame,
+                             offset + n, lane, $signed(seen[10*lane +: 10]), $signed(seen[40 + 10*lane +: 10]),
+                             $signed(want[10*lane +: 10]), $signed(want[40 + 10*lane +: 10])));
+              break;
+            end
+          end
+        end
+      end
+    end
+    if (!quiet && wrong > 3) begin
+      fail($sformatf("%s: frame %0d has %0d differing cycles in all", label, frame, wrong));
+    end
+    return wrong;
+  endfunction
+
+  // the next run must be exactly these frames back to back
+  task automatic expect_run(input int first_frame, input int count, input int max_cycles, input string label);
+    int run;
+    int total;
+    int position;
+
+    wait_runs(next_run + 1, max_cycles, label);
+    if (u_dac.runs <= next_run) begin
+      return;
+    end
+    run = next_run % u_dac.RUNS;
+    next_run++;
+    total = 0;
+    for (int f = first_frame; f < first_frame + count; f++) begin
+      total += frame_length(f);
+    end
+    if (u_dac.run_length[run] != total) begin
+      fail($sformatf("%s: dac_valid high for %0d cycles, expected %0d (frames %0d to %0d)", label,
+                     u_dac.run_length[run], total, first_frame, first_frame + count - 1));
+    end
+    position = u_dac.run_start[run];
+    for (int f = first_frame; f < first_frame + count; f++) begin
+      int length;
+      length = frame_length(f);
+      if (position + length > u_dac.run_start[run] + u_dac.run_length[run]) begin
+        length = u_dac.run_start[run] + u_dac.run_length[run] - position;
+      end
+      if (length > 0) begin
+        void'(compare_samples(position, f, 0, length, 1'b0, label));
+      end
+      position += frame_length(f);
+    end
+  endtask
+
+  function automatic int run_gap(input int run);
+    return int'(u_dac.run_rise[(run + 1) % u_dac.RUNS] - u_dac.run_rise[run % u_dac.RUNS]) - u_dac.run_length[run % u_dac.RUNS];
+  endfunction
+
+  // frames after a reset, matched in order against slots of up to three frames each
+  int slot_frame [0:15][0:2];
+  int slot_options [0:15];
+  bit slot_optional [0:15];
+  bit slot_partial [0:15];
+  int slot_count = 0;
+  int slot_choice [0:15];
+
+  task automatic slots_clear();
+    slot_count = 0;
+  endtask
+
+  task automatic slot_add(input int frame_a, input int frame_b, input int frame_c, input bit optional_slot,
+                          input bit partial);
+    slot_frame[slot_count][0] = frame_a;
+    slot_frame[slot_count][1] = frame_b;
+    slot_frame[slot_count][2] = frame_c;
+    slot_options[slot_count] = frame_c >= 0 ? 3 : (frame_b >= 0 ? 2 : 1);
+    slot_optional[slot_count] = optional_slot;
+    slot_partial[slot_count] = partial;
+    slot_choice[slot_count] = -1;
+    slot_count++;
+  endtask
+
+  // waits for the stream to go quiet, then matches the runs since next_run against the slots
+  task automatic expect_slots(input int quiet_cycles, input int max_cycles, input string label);
+    int waited;
+    int run;
+    int position;
+    int run_end;
+    int slot;
+    bit matched;
+
+    waited = 0;
+    while (waited < max_cycles && (u_dac.in_run || waited < quiet_cycles ||
+                                   u_dac.cycle - u_dac.last_activity < quiet_cycles)) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (u_dac.in_run) begin
+      fail($sformatf("%s: dac stream never went quiet", label));
+      return;
+    end
+
+    slot = 0;
+    run = next_run;
+    while (run < u_dac.runs) begin
+      position = u_dac.run_start[run % u_dac.RUNS];
+      run_end = position + u_dac.run_length[run % u_dac.RUNS];
+      while (position < run_end) begin
+        matched = 1'b0;
+        while (!matched && slot < slot_count) begin
+          for (int option = 0; option < slot_options[slot] && !matched; option++) begin
+            int frame;
+            int length;
+            frame = slot_frame[slot][option];
+            length = frame_length(frame);
+            if (position + length <= run_end && compare_samples(position, frame, 0, length, 1'b1, label) == 0) begin
+              matched = 1'b1;
+              position += length;
+              slot_choice[slot] = frame;
+            end else if (slot_partial[slot] && run_end - position < length &&
+                         compare_samples(position, frame, 0, run_end - position, 1'b1, label) == 0) begin
+              // a frame cut by a core reset leaves with its run
+              matched = 1'b1;
+              position = run_end;
+              slot_choice[slot] = frame;
+            end
+          end
+          if (!matched) begin
+            if (!slot_optional[slot]) begin
+              break;
+            end
+          end
+          slot++;
+        end
+        if (!matched) begin
+          fail($sformatf("%s: run %0d of %0d cycles (at cycle %0d of it) matches no expected frame in order",
+                         label, run, u_dac.run_length[run % u_dac.RUNS], position - u_dac.run_start[run % u_dac.RUNS]));
+          if (slot < slot_count) begin
+            void'(compare_samples(position, slot_frame[slot][0], 0,
+                                  (run_end - position) < frame_length(slot_frame[slot][0]) ? (run_end - position)
+                                                                                           : frame_length(slot_frame[slot][0]),
+                                  1'b0, label));
+          end
+          position = run_end;
+        end
+      end
+      run++;
+    end
+    for (int s = slot; s < slot_count; s++) begin
+      if (!slot_optional[s]) begin
+        fail($sformatf("%s: expected frame %0d never left the DAC", label, slot_frame[s][0]));
+      end
+    end
+    next_run = u_dac.runs;
+  endtask
+
+  task automatic wait_quiet(input int quiet_cycles, input int max_cycles);
+    int waited;
+    waited = 0;
+    while (waited < max_cycles && (u_dac.in_run || u_dac.cycle - u_dac.last_activity < quiet_cycles)) begin
+      @(posedge core_clk);
+      waited++;
+    end
+  endtask
+
+  // adaptation against the model
+
+  task automatic set_amplifier(input int subcase);
+    for (int i = 0; i < 48; i++) begin
+      u_pa.gain[i] = int'(pa_table[PA_LINES * subcase + i]);
+    end
+    u_pa.cos_value = int'($signed(pa_table[PA_LINES * subcase + 48]));
+    u_pa.sin_value = int'($signed(pa_table[PA_LINES * subcase + 49]));
+    u_pa.delay = int'(pa_table[PA_LINES * subcase + 50]);
+  endtask
+
+  task automatic unity_amplifier();
+    for (int i = 0; i < 48; i++) begin
+      u_pa.gain[i] = 256;
+    end
+    u_pa.cos_value = 256;
+    u_pa.sin_value = 0;
+    u_pa.delay = 22;
+  endtask
+
+  task automatic read_capture_word(input logic [11:0] base, input int word, output logic [63:0] value);
+    logic [31:0] low;
+    logic [31:0] high;
+    read_register(base + 12'(2 * word), low);
+    read_register(base + 12'(2 * word + 1), high);
+    value = {high, low};
+  endtask
+
+  int found_window = 0;
+
+  task automatic check_adaptation(input int subcase, input int result, input string label);
+    logic [63:0] window [0:CHECK_WORDS-1];
+    logic [27:0] reference [0:127];
+    logic [31:0] align_value;
+    int base;
+    int candidate;
+    int match_count;
+    int lag;
+    int metric;
+    int want;
+
+    for (int w = 0; w < CHECK_WORDS; w++) begin
+      read_capture_word(CAPTURE_OBS, CHECK_FIRST_WORD + w, window[w]);
+    end
+
+    // the window start is not known to the bench, so find it among the model's candidates
+    candidate = -1;
+    match_count = 0;
+    for (int c = 0; c < CANDIDATES; c++) begin
+      bit same;
+      base = (subcase * CANDIDATES + c) * CANDIDATE_LINES;
+      same = 1'b1;
+      for (int w = 0; w < CHECK_WORDS; w++) begin
+        if (window[w] !== adapt_table[base + 1 + w]) begin
+          same = 1'b0;
+        end
+      end
+      if (same) begin
+        candidate = c;
+        match_count++;
+      end
+    end
+    if (candidate < 0) begin
+      fail($sformatf("%s: observation capture words %0d to %0d match no window the model allows (word %0d reads %h)",
+                     label, CHECK_FIRST_WORD, CHECK_FIRST_WORD + CHECK_WORDS - 1, CHECK_FIRST_WORD, window[0]));
+      return;
+    end
+    if (match_count > 1) begin
+      fail($sformatf("%s: observation capture matches %0d windows", label, match_count));
+    end
+
+    base = (subcase * CANDIDATES + candidate) * CANDIDATE_LINES;
+    lag = int'(adapt_table[base][47:32]);
+    metric = int'(adapt_table[base][31:16]);
+    want = int'(adapt_table[base][15:0]);
+    found_window = int'($signed(adapt_table[base][63:48]));
+    note($sformatf("%s: window at obs word %0d, model lag %0d metric %0d result %0d", label, found_window, lag,
+                   metric, want));
+
+    if (result != want) begin
+      fail($sformatf("%s: RESULT %0d, model %0d", label, result, want));
+    end
+    read_register(ALIGN, align_value);
+    if (align_value[5:0] != 6'(lag) || align_value[15:8] != 8'(metric)) begin
+      fail($sformatf("%s: ALIGN lag %0d metric %0d, model lag %0d metric %0d", label, align_value[5:0],
+                     align_value[15:8], lag, metric));
+    end
+    for (int i = 0; i < 128; i++) begin
+      reference[i] = adapt_table[base + 1 + CHECK_WORDS + i][27:0];
+    end
+    check_master_table(reference, label);
+  endtask
+
+  // runs
+
+  task automatic test_regmap();
+    logic [31:0] value;
+    logic [11:0] unlisted [0:9];
+
+    load_case("regmap", 1'b0, 1'b0);
+
+    // reset values
+    expect_register(ID, 32'hFFFFFFFF, ID_VALUE, "ID");
+    expect_register(CTRL, 32'hFFFFFFFF, 32'h1, "CTRL reset");
+    expect_register(COMMAND, 32'hFFFFFFFF, 32'h0, "COMMAND reset");
+    expect_register(STATUS, 32'hFFFFFFFF, 32'h0, "STATUS reset");
+    expect_register(OBS_DELAY, 32'hFFFFFFFF, 32'h0, "OBS_DELAY reset");
+    expect_register(NORM, 32'hFFFFFFFF, 32'h1000, "NORM reset");
+    expect_register(STEP, 32'hFFFFFFFF, 32'h200C, "STEP reset");
+    expect_register(ALIGN, 32'hFFFFFFFF, 32'h0, "ALIGN reset");
+    expect_register(TX_LATENCY, 32'hFFFFFFFF, 32'h0, "TX_LATENCY reset");
+
+    // unlisted addresses
+    unlisted = '{12'h004, 12'h00A, 12'h00F, 12'h0FF, 12'h180, 12'h1FF, 12'h500, 12'h7FF, 12'h801, 12'hFFF};
+    for (int i = 0; i < 10; i++) begin
+      write_register(unlisted[i], 32'hFFFFFFFF);
+      expect_register(unlisted[i], 32'hFFFFFFFF, 32'h0, "unlisted address");
+    end
+    expect_register(CTRL, 32'hFFFFFFFF, 32'h1, "CTRL after unlisted writes");
+    expect_register(STATUS, 32'hFFFFFFFF, 32'h0, "STATUS after unlisted writes");
+    expect_register(OBS_DELAY, 32'hFFFFFFFF, 32'h0, "OBS_DELAY after unlisted writes");
+    expect_register(NORM, 32'hFFFFFFFF, 32'h1000, "NORM after unlisted writes");
+
+    // read and write fields
+    write_register(CTRL, 32'h1E);
+    expect_register(CTRL, 32'h1F, 32'h1E, "CTRL fields");
+    write_register(CTRL, 32'h0B);
+    expect_register(CTRL, 32'h1F, 32'h0B, "CTRL fields");
+    write_register(CTRL, 32'h01);
+    write_register(OBS_DELAY, 32'h3FF);
+    expect_register(OBS_DELAY, 32'h3FF, 32'h3FF, "OBS_DELAY field");
+    write_register(OBS_DELAY, 32'h2A5);
+    expect_register(OBS_DELAY, 32'h3FF, 32'h2A5, "OBS_DELAY field");
+    write_register(NORM, 32'h8001_7FFF);
+    expect_register(NORM, 32'hFFFFFFFF, 32'h8001_7FFF, "NORM");
+    write_register(NORM, 32'h0010_FFF0);
+    expect_register(NORM, 32'hFFFFFFFF, 32'h0010_FFF0, "NORM");
+    write_register(STEP, 32'h0000_A513);
+    expect_register(STEP, 32'hFF1F, 32'hA513, "STEP fields");
+    write_register(ID, 32'h0);
+    write_register(ALIGN, 32'hFFFFFFFF);
+    write_register(TX_LATENCY, 32'hFFFFFFFF);
+    expect_register(ID, 32'hFFFFFFFF, ID_VALUE, "ID is read only");
+    expect_register(ALIGN, 32'hFFFFFFFF, 32'h0, "ALIGN is read only");
+    expect_register(TX_LATENCY, 32'hFFFFFFFF, 32'h0, "TX_LATENCY is read only");
+    write_register(OBS_DELAY, 32'h0);
+    write_register(NORM, 32'h1000);
+    write_register(STEP, 32'h200C);
+
+    // ABORT with no run busy
+    command(ABORT);
+    expect_register(COMMAND, 32'hFFFFFFFF, 32'h0, "COMMAND reads zero");
+    expect_status(32'hFFFFFFFF, 32'h0, "ABORT with no run");
+
+    // master words and the dirty flag
+    write_register(MASTER_G0 + 12'd5, 32'h0ABC_DEF1);
+    write_register(MASTER_G1 + 12'd63, 32'hFFFF_FFFF);
+    write_register(MASTER_G0 + 12'd0, 32'h0000_1000);
+    expect_register(MASTER_G0 + 12'd5, 32'hFFFFFFFF, 32'h0ABC_DEF1, "master G0 bin 5");
+    expect_register(MASTER_G1 + 12'd63, 32'hFFFFFFFF, 32'h0FFF_FFFF, "master G1 bin 63, bits 31 to 28 read zero");
+    expect_register(MASTER_G0 + 12'd0, 32'hFFFFFFFF, 32'h0000_1000, "master G0 bin 0");
+    expect_status(MASTER_DIRTY, MASTER_DIRTY, "MASTER_DIRTY after a master write");
+    copy_and_wait("copy with no frame");
+    expect_status(32'hFFFFFFFF, 32'h0, "STATUS after the copy");
+
+    // start refused in bypass and W1C
+    command(START);
+    expect_status(32'hFFFFFFFF, START_REFUSED, "START in bypass");
+    write_register(STATUS, 32'h0);
+    expect_status(START_REFUSED, START_REFUSED, "writing zero keeps START_REFUSED");
+    write_register(STATUS, ~START_REFUSED & STICKY);
+    expect_status(START_REFUSED, START_REFUSED, "W1C of other bits keeps START_REFUSED");
+    write_register(STATUS, START_REFUSED);
+    expect_status(32'hFFFFFFFF, 32'h0, "W1C clears START_REFUSED");
+
+    // owned master, copy refused, bypass held during a run
+    write_register(CTRL, ctrl_value(0, 1'b0, 1'b0));
+    command(START);
+    expect_status(RUN_BUSY | START_REFUSED, RUN_BUSY, "START accepted");
+    command(COPY);
+    expect_status(COPY_REFUSED | COPY_PENDING, COPY_REFUSED, "COPY while a run is busy");
+    expect_register(MASTER_G0 + 12'd5, 32'hFFFFFFFF, 32'h0, "master read while owned");
+    expect_status(BUSY_ACCESS, BUSY_ACCESS, "BUSY_ACCESS after an owned read");
+    write_register(MASTER_G0 + 12'd5, 32'h0000_0123);
+    expect_register(CAPTURE_A, 32'hFFFFFFFF, 32'h0, "capture A read while owned");
+    expect_register(CAPTURE_B + 12'd7, 32'hFFFFFFFF, 32'h0, "capture B read while owned");
+    expect_register(CAPTURE_OBS + 12'd1, 32'hFFFFFFFF, 32'h0, "obs capture read while owned");
+    write_register(CTRL, ctrl_value(3, 1'b1, 1'b1));
+    expect_register(CTRL, 32'h1F, ctrl_value(3, 1'b1, 1'b0), "BYPASS write during a run");
+    command(START);
+    expect_status(START_REFUSED | RUN_BUSY, START_REFUSED | RUN_BUSY, "START while a run is busy");
+    write_register(STATUS, BUSY_ACCESS);
+    expect_status(STICKY, START_REFUSED | COPY_REFUSED, "W1C of BUSY_ACCESS alone");
+    write_register(STATUS, 32'hFFFF_FFFF);
+    expect_status(STICKY | RUN_BUSY, RUN_BUSY, "W1C of all sticky bits keeps RUN_BUSY");
+
+    // COMMAND bits act as ABORT, START, COPY
+    command(ABORT | START);
+    expect_status(RUN_BUSY | START_REFUSED, RUN_BUSY,
+                  "ABORT and START together restart the run");
+    command(ABORT);
+    expect_status(RUN_BUSY | RESULT | DONE_OUTSTANDING, result_field(RESULT_ABORT), "ABORT before the trigger");
+    expect_register(MASTER_G0 + 12'd5, 32'hFFFFFFFF, 32'h0ABC_DEF1, "owned write was dropped");
+    clear_sticky();
+    command(START | COPY);
+    expect_status(RUN_BUSY | COPY_PENDING | START_REFUSED | COPY_REFUSED, RUN_BUSY | COPY_REFUSED,
+                  "START and COPY together");
+    clear_sticky();
+    command(ABORT | START | COPY);
+    expect_status(RUN_BUSY | COPY_PENDING | START_REFUSED | COPY_REFUSED, RUN_BUSY | COPY_REFUSED,
+                  "ABORT, START and COPY together");
+    clear_sticky();
+    command(ABORT | COPY);
+    read_status(value);
+    if (value & (RUN_BUSY | COPY_REFUSED)) begin
+      fail($sformatf("ABORT and COPY together: STATUS %h", value));
+    end
+    wait_status(COPY_PENDING | MASTER_DIRTY, 32'h0, 100, "copy after ABORT and COPY", value);
+    write_register(CTRL, ctrl_value(0, 1'b0, 1'b1));
+    clear_sticky();
+    expect_status(32'hFFFFFFF0, result_field(RESULT_ABORT), "STATUS before traffic");
+
+    // a frame whose second word comes late is cut and the rest of it dropped
+    send_words(0, 0, 1);
+    expect_run(1, 1, 4000, "underrun frame");
+    expect_status(UNDERRUN, UNDERRUN, "UNDERRUN after a starved frame");
+    send_words(0, 1, 2);
+
+    // CTRL written during a frame applies from the next frame
+    write_register(STATUS, UNDERRUN);
+    expect_status(UNDERRUN, 32'h0, "W1C clears UNDERRUN");
+    write_register(CTRL, ctrl_value(1, 1'b0, 1'b1));
+    send_frame(2);
+    send_frame(3);
+    wait_rise(4000, "mode change");
+    write_register(CTRL, ctrl_value(0, 1'b0, 1'b1));
+    expect_run(2, 2, 4000, "CTRL written during a frame");
+    expect_status(UNDERRUN, 32'h0, "no underrun at full rate");
+    expect_register(TX_LATENCY, 32'hFF, EXPECTED_LATENCY, "TX_LATENCY");
+  endtask
+
+  task automatic test_workload();
+    logic [31:0] value;
+    int rise;
+    int total;
+    int span;
+    int latency;
+
+    load_case("workload", 1'b1, 1'b0);
+    prepare_lanes(0, 2, 1'b1);
+    for (int f = 0; f < 4; f++) begin
+      send_frame(f);
+    end
+
+    // latency of the first frame, read while the rest streams
+    wait_rise(4000, "workload");
+    rise = int'(u_dac.cycle);
+    while (int'(u_dac.cycle) < rise + frame_length(0) + 2) begin
+      @(posedge core_clk);
+    end
+    read_register(TX_LATENCY, value);
+    latency = int'(value[7:0]);
+    $display("FIGURE chip_to_dac_cycles %0d", latency);
+    if (latency != EXPECTED_LATENCY || latency > LATENCY_LIMIT) begin
+      fail($sformatf("TX_LATENCY %0d, specified %0d (limit %0d)", latency, EXPECTED_LATENCY, LATENCY_LIMIT));
+    end
+
+    expect_slots_all(0, 4, "workload");
+    total = 0;
+    for (int f = 0; f < 4; f++) begin
+      total += frame_length(f);
+    end
+    span = int'(u_dac.run_rise[u_dac.runs - 1] - u_dac.run_rise[0]) + u_dac.run_length[u_dac.runs - 1];
+    $display("FIGURE dac_samples_per_kcycle %0d", (4 * total * 1000) / (span > 0 ? span : 1));
+    if (u_dac.runs != 1) begin
+      fail($sformatf("workload: %0d dac_valid runs for back-to-back frames", u_dac.runs));
+    end
+    expect_status(UNDERRUN | BUSY_ACCESS, 32'h0, "workload status");
+  endtask
+
+  // back-to-back frames, each in its own or a shared run, compared in order
+  task automatic expect_slots_all(input int first_frame, input int count, input string label);
+    slots_clear();
+    for (int f = first_frame; f < first_frame + count; f++) begin
+      slot_add(f, -1, -1, 1'b0, 1'b0);
+    end
+    expect_slots(400, 20000, label);
+  endtask
+
+  task automatic test_bypass();
+    load_case("bypass", 1'b1, 1'b0);
+
+    // lane macros hold nothing defined yet
+    send_frame(0);
+    expect_run(0, 1, 4000, "bypass, pi/2-BPSK");
+    write_register(CTRL, ctrl_value(1, 1'b0, 1'b1));
+    send_frame(1);
+    expect_run(1, 1, 4000, "bypass, QPSK");
+
+    prepare_lanes(0, 1, 1'b0);
+    send_frame(2);
+    expect_run(2, 1, 4000, "LUT, QPSK");
+    write_register(CTRL, ctrl_value(0, 1'b0, 1'b0));
+    send_frame(3);
+    expect_run(3, 1, 4000, "LUT, pi/2-BPSK");
+    write_register(CTRL, ctrl_value(2, 1'b1, 1'b0));
+    send_frame(4);
+    expect_run(4, 1, 4000, "LUT, 16-QAM with pilots");
+  endtask
+
+  task automatic adapt_once(input int frame, input int subcase, input string label);
+    int result;
+    set_amplifier(subcase);
+    write_register(NORM, pa_table[PA_LINES * subcase + 51]);
+    write_register(OBS_DELAY, OBS_DELAY_SETTING);
+    clear_sticky();
+    if (pa_table[PA_LINES * subcase + 52] == 0) begin
+      command(START);
+      expect_status(RUN_BUSY | START_REFUSED, RUN_BUSY, {label, ": START"});
+      send_frame(frame);
+    end else begin
+      // started inside block 0, so the capture takes block 1
+      send_frame(frame);
+      wait_rise(4000, label);
+      command(START);
+    end
+    expect_run(frame, 1, 4000, label);
+    wait_run_end(label, result);
+    check_adaptation(subcase, result, label);
+  endtask
+
+  task automatic test_adapt();
+    string names [0:3];
+    names = '{"rotation 0", "rotation 90", "rotation 180", "rotation 45"};
+    load_case("adapt", 1'b1, 1'b1);
+    for (int r = 0; r < 4; r++) begin
+      prepare_lanes(0, 2, 1'b1);
+      adapt_once(r, r, names[r]);
+    end
+  endtask
+
+  task automatic test_refusals();
+    logic [31:0] value;
+    int first_run;
+
+    load_case("refusals", 1'b1, 1'b1);
+    prepare_lanes(0, 2, 1'b1);
+
+    // copy between back-to-back frames
+    load_master(1);
+    send_frame(0);
+    send_frame(1);
+    wait_rise(4000, "copy between frames");
+    command(COPY);
+    expect_status(COPY_PENDING | COPY_REFUSED, COPY_PENDING, "copy waits for the frame end");
+    first_run = next_run;
+    expect_run(0, 1, 4000, "frame before the copy");
+    expect_run(1, 1, 4000, "frame after the copy");
+    if (u_dac.runs >= first_run + 2) begin
+      if (run_gap(first_run) != 64) begin
+        fail($sformatf("dac_valid low for %0d cycles between frames around a copy, expected 64", run_gap(first_run)));
+      end else begin
+        note("64 idle cycles between the frames around the copy");
+      end
+    end
+    expect_status(MASTER_DIRTY | COPY_PENDING, 32'h0, "after the copy between frames");
+
+    // start refused with a copy pending during a long frame
+    send_frame(2);
+    wait_rise(4000, "long frame");
+    command(COPY);
+    command(START);
+    expect_status(RUN_BUSY | START_REFUSED | COPY_PENDING, START_REFUSED | COPY_PENDING, "START with a copy pending");
+    expect_run(2, 1, 4000, "long frame");
+    wait_status(COPY_PENDING, 32'h0, 100, "copy after the long frame", value);
+    clear_sticky();
+
+    // one step, then the second start is refused
+    adapt_once(3, 0, "first run");
+    expect_status(MASTER_DIRTY, MASTER_DIRTY, "MASTER_DIRTY after a run");
+    clear_sticky();
+    command(START);
+    expect_status(RUN_BUSY | START_REFUSED, START_REFUSED, "second START with the master dirty");
+    send_frame(4);
+    expect_run(4, 1, 4000, "frame after the refused start");
+    read_status(value);
+    if (value & RUN_BUSY) begin
+      fail("a run is busy after a refused start");
+      command(ABORT);
+    end
+    check_adaptation(0, RESULT_SUCCESS, "master after the refused start");
+
+    // start refused in bypass
+    copy_and_wait("copy of the adapted master");
+    write_register(CTRL, ctrl_value(2, 1'b1, 1'b1));
+    clear_sticky();
+    command(START);
+    expect_status(RUN_BUSY | START_REFUSED | MASTER_DIRTY, START_REFUSED, "START in bypass");
+  endtask
+
+  task automatic test_owned();
+    logic [31:0] value;
+    int result;
+
+    load_case("owned", 1'b1, 1'b0);
+    prepare_lanes(0, 2, 1'b1);
+    unity_amplifier();
+    write_register(OBS_DELAY, OBS_DELAY_SETTING);
+
+    // armed with no frames
+    command(START);
+    expect_status(RUN_BUSY, RUN_BUSY, "armed run");
+    expect_register(MASTER_G0 + 12'd3, 32'hFFFFFFFF, 32'h0, "master read while the run waits for a block start");
+    expect_register(CAPTURE_OBS, 32'hFFFFFFFF, 32'h0, "obs capture read while armed");
+    write_register(MASTER_G0 + 12'd3, 32'h0000_1234);
+    expect_status(BUSY_ACCESS | RUN_BUSY, BUSY_ACCESS | RUN_BUSY, "BUSY_ACCESS while armed");
+    command(ABORT);
+    expect_status(RUN_BUSY | RESULT | DONE_OUTSTANDING | MASTER_DIRTY, result_field(RESULT_ABORT), "abort while armed");
+    expect_register(MASTER_G0 + 12'd3, 32'hFFFFFFFF, {4'd0, masters[3]}, "master after abort");
+    clear_sticky();
+    command(START);
+    expect_status(RUN_BUSY | START_REFUSED, RUN_BUSY, "restart after abort");
+    command(ABORT);
+
+    // obs clock stopped, so the run times out with the done outstanding
+    obs_running = 1'b0;
+    clear_sticky();
+    command(START);
+    expect_status(RUN_BUSY | START_REFUSED, RUN_BUSY, "START with obs_clk stopped");
+    send_frame(0);
+    wait_rise(4000, "obs_clk stopped");
+    expect_register(MASTER_G1 + 12'd9, 32'hFFFFFFFF, 32'h0, "master read while the run waits for the done");
+    expect_status(BUSY_ACCESS, BUSY_ACCESS, "BUSY_ACCESS while waiting for the done");
+    expect_run(0, 1, 4000, "frame with obs_clk stopped");
+    wait_run_end("timeout", result);
+    if (result != RESULT_TIMEOUT) begin
+      fail($sformatf("obs_clk stopped: RESULT %0d, expected %0d", result, RESULT_TIMEOUT));
+    end
+    expect_status(DONE_OUTSTANDING | MASTER_DIRTY, DONE_OUTSTANDING, "after the timeout");
+    clear_sticky();
+    command(START);
+    expect_status(RUN_BUSY | START_REFUSED, START_REFUSED, "START while the done is outstanding");
+    obs_running = 1'b1;
+    wait_status(DONE_OUTSTANDING, 32'h0, 100, "done after obs_clk restarts", value);
+    clear_sticky();
+    command(START);
+    expect_status(RUN_BUSY | START_REFUSED, RUN_BUSY, "START after the done returned");
+    command(ABORT);
+
+    // abort after the trigger, start refused until the done returns
+    obs_running = 1'b0;
+    clear_sticky();
+    command(START);
+    send_frame(1);
+    wait_rise(4000, "abort after trigger");
+    command(ABORT);
+    expect_status(RUN_BUSY | RESULT | DONE_OUTSTANDING, result_field(RESULT_ABORT) | DONE_OUTSTANDING,
+                  "abort after the trigger");
+    command(START);
+    expect_status(RUN_BUSY | START_REFUSED, START_REFUSED, "START after an abort, done outstanding");
+    expect_run(1, 1, 4000, "frame of the aborted run");
+    obs_running = 1'b1;
+    wait_status(DONE_OUTSTANDING, 32'h0, 100, "done after the abort", value);
+    clear_sticky();
+    command(START);
+    expect_status(RUN_BUSY | START_REFUSED, RUN_BUSY, "START once the done returned");
+    command(ABORT);
+
+    // obs_valid low through the window
+    obs_valid = 1'b0;
+    clear_sticky();
+    command(START);
+    expect_register(MASTER_G0 + 12'd63, 32'hFFFFFFFF, 32'h0, "master read with obs_valid low");
+    send_frame(2);
+    expect_run(2, 1, 4000, "frame with obs_valid low");
+    wait_run_end("obs_valid low", result);
+    if (result != RESULT_GAP) begin
+      fail($sformatf("obs_valid low: RESULT %0d, expected %0d", result, RESULT_GAP));
+    end
+    obs_valid = 1'b1;
+    expect_status(MASTER_DIRTY | BUSY_ACCESS | DONE_OUTSTANDING, BUSY_ACCESS, "after obs_valid low");
+    check_master(0, "master after the failed runs");
+  endtask
+
+  task automatic test_obs_gap();
+    logic [63:0] captured [0:3];
+    longint rise_obs;
+    longint offset;
+    int result;
+    int found;
+    bit located;
+    int gap_words [0:2];
+
+    load_case("obs_gap", 1'b1, 1'b0);
+    prepare_lanes(0, 2, 1'b1);
+    unity_amplifier();
+    write_register(OBS_DELAY, GAP_OBS_DELAY);
+
+    // a run that cannot align locates the window against the frame start
+    write_register(STEP, 32'h0000_FF0C);
+    command(START);
+    send_frame(0);
+    wait_rise(4000, "calibration");
+    rise_obs = u_pa.obs_count;
+    expect_run(0, 1, 4000, "calibration frame");
+    wait_run_end("calibration", result);
+    if (result != RESULT_ALIGN) begin
+      fail($sformatf("calibration run: RESULT %0d with ALIGN_MIN 255, expected %0d", result, RESULT_ALIGN));
+    end
+    for (int w = 0; w < 4; w++) begin
+      read_capture_word(CAPTURE_OBS, CHECK_FIRST_WORD + w, captured[w]);
+    end
+    located = 1'b0;
+    found = 0;
+    for (longint c = rise_obs - 200; c < rise_obs + 400; c++) begin
+      bit same;
+      same = 1'b1;
+      for (int w = 0; w < 4; w++) begin
+        if (u_pa.log_word[(c + w) % u_pa.LOG_DEPTH] !== captured[w]) begin
+          same = 1'b0;
+        end
+      end
+      if (same && !located) begin
+        located = 1'b1;
+        found = int'(c - CHECK_FIRST_WORD - rise_obs);
+      end
+    end
+    if (!located) begin
+      fail("observation capture does not match the driven observation stream");
+      return;
+    end
+    offset = found;
+    note($sformatf("window starts %0d obs cycles after dac_valid rises", offset));
+    write_register(STEP, 32'h0000_200C);
+
+    gap_words = '{0, 64, 127};
+    for (int g = 0; g < 3; g++) begin
+      longint target;
+      clear_sticky();
+      command(START);
+      send_frame(1 + g);
+      wait_rise(4000, "gap run");
+      rise_obs = u_pa.obs_count;
+      target = rise_obs + offset + gap_words[g];
+      if (target <= u_pa.obs_count) begin
+        fail("window starts before the gap can be placed");
+      end
+      while (u_pa.obs_count < target) begin
+        @(negedge obs_clk);
+      end
+      obs_valid = 1'b0;
+      @(negedge obs_clk);
+      obs_valid = 1'b1;
+      expect_run(1 + g, 1, 4000, "gap run frame");
+      wait_run_end("gap run", result);
+      if (result != RESULT_GAP) begin
+        fail($sformatf("obs_valid low at window word %0d: RESULT %0d, expected %0d", gap_words[g], result, RESULT_GAP));
+      end
+      expect_status(MASTER_DIRTY | DONE_OUTSTANDING, 32'h0, "after a gap");
+    end
+    check_master(0, "master after the gaps");
+  endtask
+
+  // enc reset with the FIFO holding 0, 1, 15 and 16 words of the next frame
+  task automatic test_reset_enc();
+    int occupancy [0:3];
+
+    load_case("reset_enc", 1'b0, 1'b0);
+    occupancy = '{0, 1, 15, 16};
+    for (int i = 0; i < 4; i++) begin
+      int base;
+      int sent;
+      longint rise;
+      base = 6 * i;
+      clear_sticky();
+      send_frame(base);
+      wait_rise(4000, "frame before the enc reset");
+      rise = u_dac.cycle;
+      sent = u_enc.accepted;
+      send_words(base + 1, 0, occupancy[i]);
+      while (u_enc.pending() > 0 && u_dac.in_run) begin
+        @(posedge enc_clk);
+      end
+      if (u_enc.accepted != sent + occupancy[i]) begin
+        fail($sformatf("only %0d of %0d words entered the FIFO", u_enc.accepted - sent, occupancy[i]));
+      end
+
+      // the only word of the running frame is taken at chip 64, so reset after that
+      while (u_dac.cycle < rise + 60) begin
+        @(posedge core_clk);
+      end
+      fork
+        reset_enc(4);
+        begin
+          @(negedge enc_clk);
+          send_frame(base + 4);
+          send_frame(base + 5);
+        end
+      join
+      slots_clear();
+      slot_add(base, -1, -1, 1'b0, 1'b0);
+      slot_add(base + 2, base + 3, -1, 1'b1, 1'b0);
+      slot_add(base + 4, -1, -1, 1'b0, 1'b0);
+      slot_add(base + 5, -1, -1, 1'b0, 1'b0);
+      expect_slots(400, 20000, $sformatf("enc reset at occupancy %0d", occupancy[i]));
+      if (slot_choice[1] >= 0) begin
+        note($sformatf("occupancy %0d: the next frame left cut after %0d words", occupancy[i], slot_choice[1] - base - 1));
+        expect_status(UNDERRUN, UNDERRUN, "UNDERRUN after a frame cut by enc reset");
+      end
+    end
+
+    // sweep the reset over the transfer of a word
+    for (int k = 0; k < 16; k++) begin
+      int first;
+      int sent;
+      first = 24 + 2 * (k % 2);
+      wait_quiet(20, 4000);
+      sent = u_enc.accepted;
+      send_frame(first);
+      while (u_enc.accepted == sent) begin
+        @(posedge enc_clk);
+      end
+      core_cycles(k);
+      fork
+        reset_enc(4);
+        begin
+          @(negedge enc_clk);
+          send_frame(first + 1);
+        end
+      join
+      slots_clear();
+      slot_add(first, 28 + k % 2, -1, 1'b1, 1'b0);
+      slot_add(first + 1, -1, -1, 1'b0, 1'b0);
+      expect_slots(400, 20000, $sformatf("enc reset %0d core cycles after a word", k));
+    end
+    expect_register(ID, 32'hFFFFFFFF, ID_VALUE, "register port after enc resets");
+  endtask
+
+  task automatic cfg_handshake_cycles(output int cycles);
+    longint start;
+    logic [31:0] value;
+    start = u_dac.cycle;
+    read_register(ID, value);
+    cycles = int'(u_dac.cycle - start);
+  endtask
+
+  task automatic test_reset_core();
+    logic [31:0] value;
+    int handshake;
+
+    load_case("reset_core", 1'b0, 1'b0);
+
+    // core reset in the middle of a frame whose words are still arriving
+    send_frame(0);
+    wait_rise(4000, "long frame");
+    core_cycles(100);
+    if (u_enc.pending() == 0) begin
+      fail("the long frame was received whole before the core reset");
+    end
+    fork
+      reset_core(4);
+      begin
+        send_frame(1);
+      end
+      begin
+        wait (core_rst_n == 1'b0);
+        wait (core_rst_n == 1'b1);
+        @(negedge cfg_clk);
+        read_register(ID, value);
+        if (value != ID_VALUE) begin
+          fail($sformatf("first access after core reset reads ID %h", value));
+        end
+      end
+    join
+    expect_register(CTRL, 32'hFFFFFFFF, 32'h1, "CTRL after core reset");
+    expect_status(32'hFFFFFFFF, 32'h0, "STATUS after core reset");
+    slots_clear();
+    slot_add(0, -1, -1, 1'b0, 1'b1);
+    slot_add(1, -1, -1, 1'b0, 1'b0);
+    expect_slots(400, 20000, "core reset in mid-frame");
+    if (slot_choice[0] == 0 && u_dac.run_length[(next_run - 2) % u_dac.RUNS] >= frame_length(0)) begin
+      fail("the frame cut by core reset left whole");
+    end
+
+    // sweep over a register access
+    cfg_handshake_cycles(handshake);
+    note($sformatf("register access takes %0d core cycles", handshake));
+    for (int k = 0; k < handshake + 4; k++) begin
+      fork
+        begin
+          cfg_access(1'b0, ID, '0, value, 1'b0);
+          if (value != ID_VALUE) begin
+            fail($sformatf("read of ID across a core reset %0d cycles in returns %h", k, value));
+          end
+        end
+        begin
+          @(posedge cfg_req);
+          core_cycles(k);
+          reset_core(4);
+        end
+      join
+      expect_register(ID, 32'hFFFFFFFF, ID_VALUE, "access after the reset");
+    end
+
+    // sweep over the transfer of a word
+    for (int k = 0; k < 16; k++) begin
+      int first;
+      int sent;
+      first = 2 + 2 * (k % 2);
+      wait_quiet(20, 4000);
+      sent = u_enc.accepted;
+      send_frame(first);
+      while (u_enc.accepted == sent) begin
+        @(posedge enc_clk);
+      end
+      core_cycles(k);
+
+      // words sent while the enc side has not yet seen the reset would be dropped as a cut frame
+      reset_core(4);
+      send_frame(first + 1);
+      slots_clear();
+      slot_add(first, 6 + k % 2, -1, 1'b1, 1'b1);
+      slot_add(first + 1, -1, -1, 1'b0, 1'b0);
+      expect_slots(400, 20000, $sformatf("core reset %0d core cycles after a word", k));
+    end
+  endtask
+
+  task automatic start_armed_check(input string label);
+    logic [31:0] value;
+    command(START);
+    read_status(value);
+    if ((value & (RUN_BUSY | START_REFUSED)) != RUN_BUSY) begin
+      fail($sformatf("%s: START not accepted, STATUS %h", label, value));
+    end
+    core_cycles(300);
+    read_status(value);
+    if ((value & (RUN_BUSY | DONE_OUTSTANDING)) != RUN_BUSY) begin
+      fail($sformatf("%s: run left its armed state without a frame, STATUS %h", label, value));
+    end
+    command(ABORT);
+  endtask
+
+  task automatic capture_run(input int frame, input string label, output int result);
+    clear_sticky();
+    command(START);
+    send_frame(frame);
+    expect_run(frame, 1, 4000, label);
+    wait_run_end(label, result);
+  endtask
+
+  task automatic test_reset_obs();
+    logic [63:0] earlier [0:3];
+    logic [63:0] later [0:3];
+    int result;
+    int frame;
+    int sent;
+    int word_to_dac;
+    longint accepted_cycle;
+
+    load_case("reset_obs", 1'b1, 1'b0);
+    prepare_lanes(0, 0, 1'b0);
+    unity_amplifier();
+    write_register(OBS_DELAY, OBS_DELAY_SETTING);
+    write_register(STEP, 32'h0000_FF0C);
+
+    // obs reset after one capture, start in the first cycle after release
+    capture_run(0, "first capture", result);
+    if (result != RESULT_ALIGN) begin
+      fail($sformatf("first capture: RESULT %0d, expected %0d", result, RESULT_ALIGN));
+    end
+    for (int w = 0; w < 4; w++) begin
+      read_capture_word(CAPTURE_OBS, w, earlier[w]);
+    end
+    clear_sticky();
+    reset_obs(4);
+    start_armed_check("start after obs reset");
+    for (int w = 0; w < 4; w++) begin
+      read_capture_word(CAPTURE_OBS, w, later[w]);
+      if (later[w] !== earlier[w]) begin
+        fail($sformatf("obs capture word %0d changed without a trigger after obs reset", w));
+      end
+    end
+
+    // core reset after three captures
+    capture_run(1, "second capture", result);
+    capture_run(2, "third capture", result);
+    if (result != RESULT_ALIGN) begin
+      fail($sformatf("third capture: RESULT %0d, expected %0d", result, RESULT_ALIGN));
+    end
+    for (int w = 0; w < 4; w++) begin
+      read_capture_word(CAPTURE_OBS, w, earlier[w]);
+    end
+    reset_core(4);
+    write_register(CTRL, ctrl_value(0, 1'b0, 1'b0));
+    expect_status(32'hFFFFFFFF, 32'h0, "STATUS after core reset");
+    start_armed_check("start after core reset");
+    for (int w = 0; w < 4; w++) begin
+      read_capture_word(CAPTURE_OBS, w, later[w]);
+      if (later[w] !== earlier[w]) begin
+        fail($sformatf("obs capture word %0d changed without a trigger after core reset", w));
+      end
+    end
+    write_register(STEP, 32'h0000_FF0C);
+    write_register(OBS_DELAY, OBS_DELAY_SETTING);
+
+    // latency from the first word to dac_valid, to place resets before the trigger
+    sent = u_enc.accepted;
+    clear_sticky();
+    command(START);
+    send_frame(3);
+    while (u_enc.accepted == sent) begin
+      @(posedge core_clk);
+    end
+    accepted_cycle = u_dac.cycle;
+    wait_rise(4000, "latency of a frame");
+    word_to_dac = int'(u_dac.cycle - accepted_cycle);
+    expect_run(3, 1, 4000, "latency frame");
+    wait_run_end("latency run", result);
+
+    // obs reset swept over the trigger and the done crossings
+    frame = 0;
+    for (int k = 0; k < 24; k++) begin
+      int offset;
+      offset = (k < 12) ? k - 14 : OBS_DELAY_SETTING + 112 + 2 * (k - 12);
+      sent = u_enc.accepted;
+      clear_sticky();
+      command(START);
+      send_frame(frame);
+      while (u_enc.accepted == sent) begin
+        @(posedge core_clk);
+      end
+      accepted_cycle = u_dac.cycle;
+      while (u_dac.cycle < accepted_cycle + word_to_dac + offset) begin
+        @(posedge core_clk);
+      end
+      reset_obs(4);
+      expect_run(frame, 1, 4000, "obs reset sweep frame");
+      wait_run_end("obs reset sweep", result);
+      if (result != RESULT_ALIGN && result != RESULT_OBS_RESET) begin
+        fail($sformatf("obs reset %0d cycles from dac_valid rising: RESULT %0d", offset, result));
+      end
+      expect_status(DONE_OUTSTANDING, 32'h0, "done after obs reset");
+      start_armed_check("start after the swept obs reset");
+      frame = (frame + 1) % 4;
+    end
+
+    // core reset swept over the same crossings
+    for (int k = 0; k < 24; k++) begin
+      int offset;
+      offset = (k < 12) ? k - 14 : OBS_DELAY_SETTING + 112 + 2 * (k - 12);
+      sent = u_enc.accepted;
+      clear_sticky();
+      command(START);
+      send_frame(frame);
+      while (u_enc.accepted == sent) begin
+        @(posedge core_clk);
+      end
+      accepted_cycle = u_dac.cycle;
+      while (u_dac.cycle < accepted_cycle + word_to_dac + offset) begin
+        @(posedge core_clk);
+      end
+      reset_core(4);
+      slots_clear();
+      slot_add(frame, -1, -1, 1'b1, 1'b1);
+      expect_slots(400, 20000, "frame across a core reset");
+      expect_status(32'hFFFFFFFF, 32'h0, "STATUS after a core reset in a run");
+      write_register(CTRL, ctrl_value(0, 1'b0, 1'b0));
+      start_armed_check("start after the swept core reset");
+      write_register(STEP, 32'h0000_FF0C);
+      write_register(OBS_DELAY, OBS_DELAY_SETTING);
+      frame = (frame + 1) % 4;
+    end
+  endtask
+
+  task automatic test_reset_all();
+    logic [31:0] value;
+    int handshake;
+    int lead;
+
+    load_case("reset_all", 1'b0, 1'b0);
+
+    // random traffic, then every reset in a random order at a random time
+    write_register(OBS_DELAY, 32'h155);
+    for (int f = 0; f < 3; f++) begin
+      send_frame(f);
+    end
+    lead = random_range(0, 900);
+    note($sformatf("resets %0d core cycles into the traffic", lead));
+    core_cycles(lead);
+    fork
+      cfg_access(1'b0, STATUS, '0, value, 1'b0);
+      begin
+        cfg_cycles(random_range(0, 2));
+        fork
+          begin
+            core_cycles(random_range(0, 20));
+            reset_core(4 + random_range(0, 3));
+          end
+          begin
+            core_cycles(random_range(0, 20));
+            reset_obs(4 + random_range(0, 3));
+          end
+          begin
+            core_cycles(random_range(0, 20));
+            reset_enc(4 + random_range(0, 2));
+          end
+          begin
+            core_cycles(random_range(0, 20));
+            reset_cfg(4 + random_range(0, 1));
+          end
+        join
+      end
+    join
+    note("all resets released");
+    wait_quiet(40, 4000);
+    next_run = u_dac.runs;
+    expect_register(CTRL, 32'hFFFFFFFF, 32'h1, "CTRL after all resets");
+    expect_register(OBS_DELAY, 32'hFFFFFFFF, 32'h0, "OBS_DELAY after all resets");
+    expect_status(32'hFFFFFFFF, 32'h0, "STATUS after all resets");
+    send_frame(3);
+    expect_run(3, 1, 4000, "frame after all resets");
+
+    // every reset together at its minimum length, with traffic and an access in the first cycle after
+    note("joint reset");
+    send_frame(0);
+    wait_rise(4000, "traffic before the joint reset");
+    core_cycles(50);
+    fork
+      reset_core(4);
+      reset_obs(4);
+      reset_enc(4);
+      reset_cfg(4);
+    join
+    fork
+      send_frame(1);
+      begin
+        @(negedge cfg_clk);
+        read_register(ID, value);
+        if (value != ID_VALUE) begin
+          fail($sformatf("first access after the joint reset reads %h", value));
+        end
+      end
+    join
+    slots_clear();
+    slot_add(0, -1, -1, 1'b0, 1'b1);
+    slot_add(1, -1, -1, 1'b0, 1'b0);
+    expect_slots(400, 20000, "joint reset");
+
+    // cfg reset alone over a register access, core registers kept
+    note("cfg reset sweep");
+    write_register(OBS_DELAY, 32'h2AA);
+    cfg_handshake_cycles(handshake);
+    for (int k = 0; k < handshake / 10 + 2; k++) begin
+      fork
+        begin
+          cfg_access(1'b0, ID, '0, value, 1'b0);
+          if (value != ID_VALUE) begin
+            fail($sformatf("read of ID across a cfg reset %0d cycles in returns %h", k, value));
+          end
+        end
+        begin
+          @(posedge cfg_req);
+          cfg_cycles(k);
+          reset_cfg(4);
+        end
+      join
+      expect_register(OBS_DELAY, 32'hFFFFFFFF, 32'h2AA, "OBS_DELAY kept over a cfg reset");
+    end
+
+    // enc and obs alone while traffic runs
+    send_frame(2);
+    wait_rise(4000, "traffic before the obs reset");
+    reset_obs(4);
+    expect_run(2, 1, 4000, "frame across an obs reset");
+    send_frame(3);
+    expect_run(3, 1, 4000, "frame after an obs reset");
+  endtask
+
+  initial begin
+    #0.002;
+    reset_everything();
+    bench_ready = 1'b1;
+    note($sformatf("seed %0d", seed));
+    case (test_name)
+      "regmap": test_regmap();
+      "workload": test_workload();
+      "bypass": test_bypass();
+      "adapt": test_adapt();
+      "refusals": test_refusals();
+      "owned": test_owned();
+      "obs_gap": test_obs_gap();
+      "reset_enc": test_reset_enc();
+      "reset_core": test_reset_core();
+      "reset_obs": test_reset_obs();
+      "reset_all": test_reset_all();
+      default: fail({"unknown test ", test_name});
+    endcase
+    finish_test();
+  end
+
+endmodule
