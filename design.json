@@ -23,6 +23,10 @@
     "rtl/input_capture.sv",
     "rtl/obs_capture.sv",
     "rtl/aligner.sv",
+    "rtl/prefix_adder.sv",
+    "rtl/booth8_recode.sv",
+    "rtl/booth8_terms.sv",
+    "rtl/lms_correlation.sv",
     "rtl/lms_update.sv",
     "rtl/copy_engine.sv",
     "rtl/adapter.sv",

@@ -20,6 +20,9 @@ module aligner (
   logic         capture_arrived;
   logic         obs_arrived;
   logic         correlating;
+  logic         capture_waiting;
+  logic         obs_waiting;
+  logic         holding;
   logic [6:0]   lag_count;
   logic [6:0]   stage_valid;
   logic [5:0]   stage_lag [0:6];
@@ -63,11 +66,15 @@ module aligner (
       obs_read <= 1'b0;
       capture_arrived <= 1'b0;
       obs_arrived <= 1'b0;
+      capture_waiting <= 1'b1;
+      obs_waiting <= 1'b1;
     end else begin
       capture_read <= loading && (load_count < 6'd16);
       obs_read <= loading;
       capture_arrived <= capture_read;
       obs_arrived <= obs_read;
+      capture_waiting <= !capture_read;
+      obs_waiting <= !obs_read;
       if (start) begin
         loading <= 1'b1;
         load_count <= '0;
@@ -89,6 +96,7 @@ module aligner (
   always_ff @(posedge clk) begin
     if (rst || kill) begin
       correlating <= 1'b0;
+      holding <= 1'b1;
       lag_count <= '0;
       stage_valid <= '0;
       done <= 1'b0;
@@ -97,11 +105,13 @@ module aligner (
       stage_valid <= {stage_valid[5:0], correlating};
       if (obs_arrived && !obs_read) begin
         correlating <= 1'b1;
+        holding <= 1'b0;
         lag_count <= '0;
       end else if (correlating) begin
         lag_count <= lag_count + 7'd1;
         if (lag_count == 7'd63) begin
           correlating <= 1'b0;
+          holding <= 1'b1;
         end
       end
     end
@@ -116,15 +126,24 @@ module aligner (
     .gclk    (gated_clk)
   );
 
-  // sign registers
+  // Sign registers. The upper halves shift on inverted copies of the controls, which synthesis
+  // keeps apart from the true copies, so no control drives more than 128 bits.
   always_ff @(posedge gated_clk) begin
     if (capture_arrived) begin
-      x_signs <= {capture_signs, x_signs[127:8]};
+      x_signs[127:64] <= {capture_signs, x_signs[127:72]};
+    end
+    if (!capture_waiting) begin
+      x_signs[63:0] <= x_signs[71:8];
+    end
+    if (!obs_waiting) begin
+      z_signs[255:128] <= {obs_signs, z_signs[255:136]};
+    end else if (!holding) begin
+      z_signs[255:128] <= {2'b00, z_signs[255:130]};
     end
     if (obs_arrived) begin
-      z_signs <= {obs_signs, z_signs[255:8]};
+      z_signs[127:0] <= z_signs[135:8];
     end else if (correlating) begin
-      z_signs <= {2'b00, z_signs[255:2]};
+      z_signs[127:0] <= z_signs[129:2];
     end
   end
 

@@ -30,35 +30,38 @@ module lms_update (
 );
 
   localparam int LAST_PAIR = 448;
+  localparam int ERROR_WIDTH = 25;
+  localparam int PRODUCT_WIDTH = 28;
 
-  function automatic logic signed [13:0] saturate14(input logic signed [33:0] value);
-    if (value > 34'sd8191) begin
-      return 14'sd8191;
-    end else if (value < -34'sd8192) begin
-      return -14'sd8192;
+  function automatic logic [13:0] saturate14(input logic [16:0] value);
+    if (!value[16] && value[15:13] != 3'b000) begin
+      return 14'h1fff;
+    end else if (value[16] && value[15:13] != 3'b111) begin
+      return 14'h2000;
     end else begin
       return value[13:0];
     end
   endfunction
 
-  function automatic logic [11:0] magnitude_part(input logic signed [11:0] value);
-    return value[11] ? 12'(-value) : value;
+  function automatic logic [13:0] saturate15(input logic [14:0] value);
+    if (value[14] != value[13]) begin
+      return value[14] ? 14'h2000 : 14'h1fff;
+    end else begin
+      return value[13:0];
+    end
   endfunction
 
-  logic        issuing;
-  logic [8:0]  pair;
-  logic [8:0]  obs_index;
-  logic        gated_clk;
-  logic        active;
+  logic       issuing;
+  logic [8:0] pair;
+  logic [8:0] obs_index;
+  logic       gated_clk;
+  logic       active;
 
-  // stage flags, free running
-  logic        valid_1;
-  logic        valid_2;
-  logic        first_1;
-  logic        first_2;
-  logic [12:4] update;
-  logic        first_3;
-  logic        valid_3;
+  // pair n is issued in cycle 0, its samples are registered in cycle 3, its gains are added
+  // in cycle 9 and written in cycle 10; valid and update flags carry the stage number
+  logic [3:1]  valid;
+  logic [3:1]  first;
+  logic [10:4] update;
 
   // issue
   always_ff @(posedge clk) begin
@@ -83,29 +86,21 @@ module lms_update (
     if (rst || kill) begin
       capture_read <= 1'b0;
       obs_read <= 1'b0;
-      valid_1 <= 1'b0;
-      valid_2 <= 1'b0;
-      valid_3 <= 1'b0;
-      first_1 <= 1'b0;
-      first_2 <= 1'b0;
-      first_3 <= 1'b0;
+      valid <= '0;
+      first <= '0;
       update <= '0;
       done <= 1'b0;
     end else begin
       capture_read <= issuing;
       obs_read <= issuing;
-      valid_1 <= issuing;
-      first_1 <= (pair == '0);
-      valid_2 <= valid_1;
-      first_2 <= first_1;
-      valid_3 <= valid_2;
-      first_3 <= first_2;
-      update <= {update[11:4], valid_3 && !first_3};
-      done <= update[12] && !issuing && !valid_1 && !valid_2 && !valid_3 && (update[11:4] == '0);
+      valid <= {valid[2:1], issuing};
+      first <= {first[2:1], pair == '0};
+      update <= {update[9:4], valid[3] && !first[3]};
+      done <= update[9] && !issuing && (valid == '0) && (update[8:4] == '0);
     end
   end
 
-  assign active = issuing || valid_1 || valid_2 || valid_3 || (update != '0);
+  assign active = issuing || (valid != '0) || (update != '0);
 
   hd_icg clock_gate (
     .clk     (clk),
@@ -129,15 +124,12 @@ module lms_update (
     lane_z_2 <= lane_z_1;
   end
 
-  // sample select after the macro read
+  // sample select after the macro read, z recoded before its register
   logic [23:0] x_word;
   logic [15:0] z_word;
-  logic signed [11:0] x_i_3;
-  logic signed [11:0] x_q_3;
-  logic signed [11:0] xp_i_3;
-  logic signed [11:0] xp_q_3;
-  logic signed [7:0]  z_i_3;
-  logic signed [7:0]  z_q_3;
+  logic [14:0] z_digits [0:1];
+  logic [11:0] x_i [3:5];
+  logic [11:0] x_q [3:5];
 
   always_comb begin
     case (lane_x_2)
@@ -149,320 +141,522 @@ module lms_update (
     z_word = obs_data[16*lane_z_2 +: 16];
   end
 
+  booth8_recode #(.WIDTH(9)) z_i_recode (
+    .multiplier ({z_word[7], z_word[7:0]}),
+    .one        (z_digits[0][2:0]),
+    .two        (z_digits[0][5:3]),
+    .three      (z_digits[0][8:6]),
+    .four       (z_digits[0][11:9]),
+    .negative   (z_digits[0][14:12])
+  );
+
+  booth8_recode #(.WIDTH(9)) z_q_recode (
+    .multiplier ({z_word[15], z_word[15:8]}),
+    .one        (z_digits[1][2:0]),
+    .two        (z_digits[1][5:3]),
+    .three      (z_digits[1][8:6]),
+    .four       (z_digits[1][11:9]),
+    .negative   (z_digits[1][14:12])
+  );
+
+  // NORM and 3 NORM are registered next to the term arrays every cycle, so a write during a run
+  // takes effect one cycle later
+  logic [14:0] z_digits_3 [0:1];
+  logic [15:0] norm_i_3;
+  logic [15:0] norm_q_3;
+  logic [17:0] norm_triple_i_3;
+  logic [17:0] norm_triple_q_3;
+
   always_ff @(posedge gated_clk) begin
-    x_i_3 <= x_word[11:0];
-    x_q_3 <= x_word[23:12];
-    xp_i_3 <= x_i_3;
-    xp_q_3 <= x_q_3;
-    z_i_3 <= z_word[7:0];
-    z_q_3 <= z_word[15:8];
+    x_i[3] <= x_word[11:0];
+    x_q[3] <= x_word[23:12];
+    x_i[4] <= x_i[3];
+    x_q[4] <= x_q[3];
+    x_i[5] <= x_i[4];
+    x_q[5] <= x_q[4];
+    z_digits_3[0] <= z_digits[0];
+    z_digits_3[1] <= z_digits[1];
+    norm_i_3 <= norm_i;
+    norm_q_3 <= norm_q;
+    norm_triple_i_3 <= 18'($signed(norm_i)) + {norm_i[15], norm_i, 1'b0};
+    norm_triple_q_3 <= 18'($signed(norm_q)) + {norm_q[15], norm_q, 1'b0};
   end
 
-  // normalization products by four-bit parts of z
-  logic signed [15:0] k_i;
-  logic signed [15:0] k_q;
-  logic signed [20:0] part_ii_low;
-  logic signed [19:0] part_ii_high;
-  logic signed [20:0] part_qq_low;
-  logic signed [19:0] part_qq_high;
-  logic signed [20:0] part_iq_low;
-  logic signed [19:0] part_iq_high;
-  logic signed [20:0] part_qi_low;
-  logic signed [19:0] part_qi_high;
-  logic signed [11:0] x_i_4;
-  logic signed [11:0] x_q_4;
-  logic signed [11:0] xp_i_4;
-  logic signed [11:0] xp_q_4;
-  logic [11:0]        abs_i_4;
-  logic [11:0]        abs_q_4;
-  // bits below the bin step are dropped
+  // error in carry-save form, with the products subtracted through negated digits
+  // x - ((p + 128) >> 8) equals (256 x - p + 127) >> 8, so x and the rounding join the products
+  function automatic logic [ERROR_WIDTH-1:0] error_offset();
+    logic [ERROR_WIDTH-1:0] total;
+    total = ERROR_WIDTH'(127) - (ERROR_WIDTH'(1) << 19);
+    for (int digit = 0; digit < 3; digit++) begin
+      total = total - (ERROR_WIDTH'(2) << (18 + 3 * digit));
+    end
+    return total;
+  endfunction
+
+  logic [3*ERROR_WIDTH-1:0] kz_terms [0:3];
+  logic [14:0]              z_negated [0:1];
+  logic [ERROR_WIDTH-1:0]   scaled_x [0:1];
+  logic [ERROR_WIDTH-1:0]   error_first [0:1];
+  logic [ERROR_WIDTH-1:0]   error_second [0:1];
+
+  assign z_negated[0] = z_digits_3[0] ^ {3'b111, 12'h000};
+  assign z_negated[1] = z_digits_3[1] ^ {3'b111, 12'h000};
+
+  booth8_terms #(.MULTIPLICAND(16), .DIGITS(3), .WIDTH(ERROR_WIDTH)) kz_ii (
+    .multiplicand (norm_i_3),
+    .triple       (norm_triple_i_3),
+    .one          (z_negated[0][2:0]),
+    .two          (z_negated[0][5:3]),
+    .three        (z_negated[0][8:6]),
+    .four         (z_negated[0][11:9]),
+    .negative     (z_negated[0][14:12]),
+    .terms        (kz_terms[0])
+  );
+
+  booth8_terms #(.MULTIPLICAND(16), .DIGITS(3), .WIDTH(ERROR_WIDTH)) kz_qq (
+    .multiplicand (norm_q_3),
+    .triple       (norm_triple_q_3),
+    .one          (z_digits_3[1][2:0]),
+    .two          (z_digits_3[1][5:3]),
+    .three        (z_digits_3[1][8:6]),
+    .four         (z_digits_3[1][11:9]),
+    .negative     (z_digits_3[1][14:12]),
+    .terms        (kz_terms[1])
+  );
+
+  booth8_terms #(.MULTIPLICAND(16), .DIGITS(3), .WIDTH(ERROR_WIDTH)) kz_iq (
+    .multiplicand (norm_i_3),
+    .triple       (norm_triple_i_3),
+    .one          (z_negated[1][2:0]),
+    .two          (z_negated[1][5:3]),
+    .three        (z_negated[1][8:6]),
+    .four         (z_negated[1][11:9]),
+    .negative     (z_negated[1][14:12]),
+    .terms        (kz_terms[2])
+  );
+
+  booth8_terms #(.MULTIPLICAND(16), .DIGITS(3), .WIDTH(ERROR_WIDTH)) kz_qi (
+    .multiplicand (norm_q_3),
+    .triple       (norm_triple_q_3),
+    .one          (z_negated[0][2:0]),
+    .two          (z_negated[0][5:3]),
+    .three        (z_negated[0][8:6]),
+    .four         (z_negated[0][11:9]),
+    .negative     (z_negated[0][14:12]),
+    .terms        (kz_terms[3])
+  );
+
+  // the sign of 256 x is inverted like the terms, and the +1 of both last negated terms sits below it
+  assign scaled_x[0] = ERROR_WIDTH'({~x_i[3][11], x_i[3][10:0], z_negated[0][14] & z_digits_3[1][14],
+                                     z_negated[0][14] ^ z_digits_3[1][14], 6'd0});
+  assign scaled_x[1] = ERROR_WIDTH'({~x_q[3][11], x_q[3][10:0], z_negated[1][14] & z_negated[0][14],
+                                     z_negated[1][14] ^ z_negated[0][14], 6'd0});
+
+  carry_save_tree #(.COUNT(8), .WIDTH(ERROR_WIDTH)) error_tree_i (
+    .operands ({error_offset(), scaled_x[0], kz_terms[1], kz_terms[0]}),
+    .first    (error_first[0]),
+    .second   (error_second[0])
+  );
+
+  carry_save_tree #(.COUNT(8), .WIDTH(ERROR_WIDTH)) error_tree_q (
+    .operands ({error_offset(), scaled_x[1], kz_terms[3], kz_terms[2]}),
+    .first    (error_first[1]),
+    .second   (error_second[1])
+  );
+
+  logic [ERROR_WIDTH-1:0] error_first_4 [0:1];
+  logic [ERROR_WIDTH-1:0] error_second_4 [0:1];
+
+  always_ff @(posedge gated_clk) begin
+    for (int part = 0; part < 2; part++) begin
+      error_first_4[part] <= error_first[part];
+      error_second_4[part] <= error_second[part];
+    end
+  end
+
+  // error sum and bins
+  // the low eight bits of each sum only carry into the kept part
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [11:0]        magnitude_4;
+  logic [ERROR_WIDTH-1:0] error_sum [0:1];
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [16:0]            error_sum_5 [0:1];
+  logic [5:0]             bin_4;
+  logic [5:0]             bin [5:11];
+
+  prefix_adder #(.WIDTH(ERROR_WIDTH)) error_adder_i (
+    .a   (error_first_4[0]),
+    .b   (error_second_4[0]),
+    .sum (error_sum[0])
+  );
+
+  prefix_adder #(.WIDTH(ERROR_WIDTH)) error_adder_q (
+    .a   (error_first_4[1]),
+    .b   (error_second_4[1]),
+    .sum (error_sum[1])
+  );
+
+  // bin = min(63, (max + (min >> 1)) >> 5) of the absolute values, with both sums formed beside the compare
+  logic [11:0] absolute_i;
+  logic [11:0] absolute_q;
+  logic [11:0] major_i;
+  logic [11:0] major_q;
+  // bits 4 to 0 only feed the carries of the sum
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [11:0] magnitude;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign k_i = norm_i;
-  assign k_q = norm_q;
+  assign absolute_i = x_i[4][11] ? 12'(-x_i[4]) : x_i[4];
+  assign absolute_q = x_q[4][11] ? 12'(-x_q[4]) : x_q[4];
+  assign major_i = absolute_i + (absolute_q >> 1);
+  assign major_q = absolute_q + (absolute_i >> 1);
+  assign magnitude = (absolute_i >= absolute_q) ? major_i : major_q;
+  assign bin_4 = magnitude[11] ? 6'd63 : magnitude[10:5];
 
   always_ff @(posedge gated_clk) begin
-    part_ii_low <= k_i * $signed({1'b0, z_i_3[3:0]});
-    part_ii_high <= k_i * $signed(z_i_3[7:4]);
-    part_qq_low <= k_q * $signed({1'b0, z_q_3[3:0]});
-    part_qq_high <= k_q * $signed(z_q_3[7:4]);
-    part_iq_low <= k_i * $signed({1'b0, z_q_3[3:0]});
-    part_iq_high <= k_i * $signed(z_q_3[7:4]);
-    part_qi_low <= k_q * $signed({1'b0, z_i_3[3:0]});
-    part_qi_high <= k_q * $signed(z_i_3[7:4]);
-    x_i_4 <= x_i_3;
-    x_q_4 <= x_q_3;
-    xp_i_4 <= xp_i_3;
-    xp_q_4 <= xp_q_3;
-    abs_i_4 <= magnitude_part(x_i_3);
-    abs_q_4 <= magnitude_part(x_q_3);
-  end
-
-  assign magnitude_4 = (abs_i_4 >= abs_q_4) ? abs_i_4 + (abs_q_4 >> 1) : abs_q_4 + (abs_i_4 >> 1);
-
-  logic signed [23:0] product_ii;
-  logic signed [23:0] product_qq;
-  logic signed [23:0] product_iq;
-  logic signed [23:0] product_qi;
-  logic signed [11:0] x_i_5;
-  logic signed [11:0] x_q_5;
-  logic signed [11:0] xp_i_5;
-  logic signed [11:0] xp_q_5;
-  logic [6:0]         magnitude_5;
-
-  always_ff @(posedge gated_clk) begin
-    product_ii <= (24'(part_ii_high) <<< 4) + 24'(part_ii_low);
-    product_qq <= (24'(part_qq_high) <<< 4) + 24'(part_qq_low);
-    product_iq <= (24'(part_iq_high) <<< 4) + 24'(part_iq_low);
-    product_qi <= (24'(part_qi_high) <<< 4) + 24'(part_qi_low);
-    x_i_5 <= x_i_4;
-    x_q_5 <= x_q_4;
-    xp_i_5 <= xp_i_4;
-    xp_q_5 <= xp_q_4;
-    magnitude_5 <= magnitude_4[11:5];
-  end
-
-  // kz and bins
-  // bits below the rounding point are dropped
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [25:0] kz_sum_i;
-  logic signed [25:0] kz_sum_q;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic signed [17:0] kz_i_6;
-  logic signed [17:0] kz_q_6;
-  logic signed [11:0] x_i_6;
-  logic signed [11:0] x_q_6;
-  logic signed [11:0] xp_i_6;
-  logic signed [11:0] xp_q_6;
-  logic [5:0]         bin_0 [6:12];
-  logic [5:0]         bin_1 [6:12];
-
-  assign kz_sum_i = 26'(product_ii) - 26'(product_qq) + 26'sd128;
-  assign kz_sum_q = 26'(product_iq) + 26'(product_qi) + 26'sd128;
-
-  always_ff @(posedge gated_clk) begin
-    kz_i_6 <= kz_sum_i[25:8];
-    kz_q_6 <= kz_sum_q[25:8];
-    x_i_6 <= x_i_5;
-    x_q_6 <= x_q_5;
-    xp_i_6 <= xp_i_5;
-    xp_q_6 <= xp_q_5;
-    bin_0[6] <= (magnitude_5 > 7'd63) ? 6'd63 : magnitude_5[5:0];
-    bin_1[6] <= bin_0[6];
-    for (int s = 7; s <= 12; s++) begin
-      bin_0[s] <= bin_0[s - 1];
-      bin_1[s] <= bin_1[s - 1];
+    error_sum_5[0] <= error_sum[0][24:8];
+    error_sum_5[1] <= error_sum[1][24:8];
+    bin[5] <= bin_4;
+    for (int s = 6; s <= 11; s++) begin
+      bin[s] <= bin[s - 1];
     end
   end
 
-  // error
-  logic signed [13:0] e_i_7;
-  logic signed [13:0] e_q_7;
-  logic signed [11:0] x_i_7;
-  logic signed [11:0] x_q_7;
-  logic signed [11:0] xp_i_7;
-  logic signed [11:0] xp_q_7;
+  // saturated error, 3e for the radix-8 terms, and x digits
+  logic [13:0] e_i;
+  logic [13:0] e_q;
+  logic [15:0] triple_i;
+  logic [15:0] triple_q;
+  logic [19:0] x_digits [0:1];
 
-  always_ff @(posedge gated_clk) begin
-    e_i_7 <= saturate14(34'(x_i_6) - 34'(kz_i_6));
-    e_q_7 <= saturate14(34'(x_q_6) - 34'(kz_q_6));
-    x_i_7 <= x_i_6;
-    x_q_7 <= x_q_6;
-    xp_i_7 <= xp_i_6;
-    xp_q_7 <= xp_q_6;
-  end
-
-  // error products by four-bit parts of x, in the order ii, qq, qi, iq for x(n) then x(n-1)
-  logic signed [11:0] operand_x [0:7];
-  logic signed [13:0] operand_e [0:7];
-  logic signed [18:0] part_low [0:7];
-  logic signed [18:0] part_middle [0:7];
-  logic signed [17:0] part_high [0:7];
-
-  always_comb begin
-    operand_e[0] = e_i_7;
-    operand_x[0] = x_i_7;
-    operand_e[1] = e_q_7;
-    operand_x[1] = x_q_7;
-    operand_e[2] = e_q_7;
-    operand_x[2] = x_i_7;
-    operand_e[3] = e_i_7;
-    operand_x[3] = x_q_7;
-    operand_e[4] = e_i_7;
-    operand_x[4] = xp_i_7;
-    operand_e[5] = e_q_7;
-    operand_x[5] = xp_q_7;
-    operand_e[6] = e_q_7;
-    operand_x[6] = xp_i_7;
-    operand_e[7] = e_i_7;
-    operand_x[7] = xp_q_7;
-  end
-
-  always_ff @(posedge gated_clk) begin
-    for (int p = 0; p < 8; p++) begin
-      part_low[p] <= operand_e[p] * $signed({1'b0, operand_x[p][3:0]});
-      part_middle[p] <= operand_e[p] * $signed({1'b0, operand_x[p][7:4]});
-      part_high[p] <= operand_e[p] * $signed(operand_x[p][11:8]);
-    end
-  end
-
-  logic signed [25:0] product [0:7];
-
-  always_ff @(posedge gated_clk) begin
-    for (int p = 0; p < 8; p++) begin
-      product[p] <= (26'(part_high[p]) <<< 8) + (26'(part_middle[p]) <<< 4) + 26'(part_low[p]);
-    end
-  end
-
-  // e conj(x) for both taps
-  logic signed [26:0] correlation [0:3];
-
-  always_ff @(posedge gated_clk) begin
-    correlation[0] <= 27'(product[0]) + 27'(product[1]);
-    correlation[1] <= 27'(product[2]) - 27'(product[3]);
-    correlation[2] <= 27'(product[4]) + 27'(product[5]);
-    correlation[3] <= 27'(product[6]) - 27'(product[7]);
-  end
-
-  // step shift, done as a shift by s - 1 and a rounding increment so that no wide adder follows the shifter
-  function automatic logic signed [15:0] clamp_scaled(input logic signed [33:0] value);
-    if (value > 34'sd16382) begin
-      return 16'sd16382;
-    end else if (value < -34'sd16384) begin
-      return -16'sd16384;
+  // 3e is formed from the unsaturated sum beside the saturation check
+  function automatic logic [15:0] triple_of(input logic [16:0] value);
+    if (!value[16] && value[15:13] != 3'b000) begin
+      return 16'(3 * 8191);
+    end else if (value[16] && value[15:13] != 3'b111) begin
+      return 16'(-3 * 8192);
     end else begin
-      return value[15:0];
+      return 16'($signed(value[13:0])) + {value[13], value[13:0], 1'b0};
     end
   endfunction
 
-  logic               round_up;
-  logic signed [15:0] scaled [0:3];
-  logic signed [16:0] incremented [0:3];
-  logic signed [13:0] delta_i_0;
-  logic signed [13:0] delta_q_0;
-  logic signed [13:0] delta_i_1;
-  logic signed [13:0] delta_q_1;
+  assign e_i = saturate14(error_sum_5[0]);
+  assign e_q = saturate14(error_sum_5[1]);
+  assign triple_i = triple_of(error_sum_5[0]);
+  assign triple_q = triple_of(error_sum_5[1]);
 
-  assign round_up = (shift != 5'd0);
+  booth8_recode #(.WIDTH(12)) x_i_recode (
+    .multiplier (x_i[5]),
+    .one        (x_digits[0][3:0]),
+    .two        (x_digits[0][7:4]),
+    .three      (x_digits[0][11:8]),
+    .four       (x_digits[0][15:12]),
+    .negative   (x_digits[0][19:16])
+  );
+
+  booth8_recode #(.WIDTH(12)) x_q_recode (
+    .multiplier (x_q[5]),
+    .one        (x_digits[1][3:0]),
+    .two        (x_digits[1][7:4]),
+    .three      (x_digits[1][11:8]),
+    .four       (x_digits[1][15:12]),
+    .negative   (x_digits[1][19:16])
+  );
+
+  // x(n-1) digits are those of the pair one stage ahead
+  logic [13:0] e_i_6;
+  logic [13:0] e_q_6;
+  logic [15:0] triple_i_6;
+  logic [15:0] triple_q_6;
+  logic [19:0] digits_now [0:1];
+  logic [19:0] digits_previous [0:1];
 
   always_ff @(posedge gated_clk) begin
-    for (int c = 0; c < 4; c++) begin
-      if (round_up) begin
-        scaled[c] <= clamp_scaled(34'(correlation[c]) >>> (shift - 5'd1));
+    e_i_6 <= e_i;
+    e_q_6 <= e_q;
+    triple_i_6 <= triple_i;
+    triple_q_6 <= triple_q;
+    for (int part = 0; part < 2; part++) begin
+      digits_now[part] <= x_digits[part];
+      digits_previous[part] <= digits_now[part];
+    end
+  end
+
+  // e conj(x(n)) and e conj(x(n-1)) in carry-save form, with the rounding of the step shift
+  function automatic logic [PRODUCT_WIDTH-1:0] term_offset();
+    logic [PRODUCT_WIDTH-1:0] total;
+    total = '0;
+    for (int digit = 0; digit < 4; digit++) begin
+      total = total - (PRODUCT_WIDTH'(2) << (16 + 3 * digit));
+    end
+    return total;
+  endfunction
+
+  logic [4:0]               step;
+  logic [4:0]               step_copy;
+  logic [26:13]             overflow_mask;
+  logic [PRODUCT_WIDTH-1:0] rounding;
+  logic [PRODUCT_WIDTH-1:0] constants [0:3];
+  logic [1:0]               last_negative [0:3];
+  logic [PRODUCT_WIDTH-1:0] product_first [0:3];
+  logic [PRODUCT_WIDTH-1:0] product_second [0:3];
+
+  // shifts above 27 round every product to zero, as 27 does
+  assign step = (shift > 5'd27) ? 5'd27 : shift;
+  assign rounding = (step == 5'd0) ? '0 : (PRODUCT_WIDTH'(1) << (step - 5'd1));
+
+  // the +1 of the last negated term of both products joins the constants a stage early
+  always_comb begin
+    last_negative[0] = {x_digits[1][19], x_digits[0][19]};
+    last_negative[1] = {~x_digits[1][19], x_digits[0][19]};
+    last_negative[2] = {digits_now[1][19], digits_now[0][19]};
+    last_negative[3] = {~digits_now[1][19], digits_now[0][19]};
+  end
+
+  // STEP is copied every cycle like NORM, and a product overflows 14 bits after the shift
+  // when any bit from 13 + step up differs from its sign
+  always_ff @(posedge gated_clk) begin
+    for (int part = 0; part < 4; part++) begin
+      constants[part] <= term_offset() + rounding
+                       + (PRODUCT_WIDTH'(last_negative[part][0]) << 9)
+                       + (PRODUCT_WIDTH'(last_negative[part][1]) << 9);
+    end
+    step_copy <= step;
+    for (int j = 13; j <= 26; j++) begin
+      overflow_mask[j] <= (5'(j - 13) >= step);
+    end
+  end
+
+  // the imaginary parts subtract e_i x_q, so they take the x_q digits with the signs inverted
+  logic [19:0] negated_now;
+  logic [19:0] negated_previous;
+
+  assign negated_now = digits_now[1] ^ {4'hf, 16'h0000};
+  assign negated_previous = digits_previous[1] ^ {4'hf, 16'h0000};
+
+  lms_correlation #(.WIDTH(PRODUCT_WIDTH)) real_now (
+    .e_direct      (e_i_6),
+    .triple_direct (triple_i_6),
+    .e_cross       (e_q_6),
+    .triple_cross  (triple_q_6),
+    .digits_direct (digits_now[0]),
+    .digits_cross  (digits_now[1]),
+    .constants     (constants[0]),
+    .first         (product_first[0]),
+    .second        (product_second[0])
+  );
+
+  lms_correlation #(.WIDTH(PRODUCT_WIDTH)) imaginary_now (
+    .e_direct      (e_q_6),
+    .triple_direct (triple_q_6),
+    .e_cross       (e_i_6),
+    .triple_cross  (triple_i_6),
+    .digits_direct (digits_now[0]),
+    .digits_cross  (negated_now),
+    .constants     (constants[1]),
+    .first         (product_first[1]),
+    .second        (product_second[1])
+  );
+
+  lms_correlation #(.WIDTH(PRODUCT_WIDTH)) real_previous (
+    .e_direct      (e_i_6),
+    .triple_direct (triple_i_6),
+    .e_cross       (e_q_6),
+    .triple_cross  (triple_q_6),
+    .digits_direct (digits_previous[0]),
+    .digits_cross  (digits_previous[1]),
+    .constants     (constants[2]),
+    .first         (product_first[2]),
+    .second        (product_second[2])
+  );
+
+  lms_correlation #(.WIDTH(PRODUCT_WIDTH)) imaginary_previous (
+    .e_direct      (e_q_6),
+    .triple_direct (triple_q_6),
+    .e_cross       (e_i_6),
+    .triple_cross  (triple_i_6),
+    .digits_direct (digits_previous[0]),
+    .digits_cross  (negated_previous),
+    .constants     (constants[3]),
+    .first         (product_first[3]),
+    .second        (product_second[3])
+  );
+
+  logic [PRODUCT_WIDTH-1:0] product_first_7 [0:3];
+  logic [PRODUCT_WIDTH-1:0] product_second_7 [0:3];
+
+  always_ff @(posedge gated_clk) begin
+    for (int part = 0; part < 4; part++) begin
+      product_first_7[part] <= product_first[part];
+      product_second_7[part] <= product_second[part];
+    end
+  end
+
+  // step shift and saturation
+  logic [PRODUCT_WIDTH-1:0] product_sum [0:3];
+  logic [PRODUCT_WIDTH-1:0] product_shifted [0:3];
+
+  prefix_adder #(.WIDTH(PRODUCT_WIDTH)) real_now_adder (
+    .a   (product_first_7[0]),
+    .b   (product_second_7[0]),
+    .sum (product_sum[0])
+  );
+
+  prefix_adder #(.WIDTH(PRODUCT_WIDTH)) imaginary_now_adder (
+    .a   (product_first_7[1]),
+    .b   (product_second_7[1]),
+    .sum (product_sum[1])
+  );
+
+  prefix_adder #(.WIDTH(PRODUCT_WIDTH)) real_previous_adder (
+    .a   (product_first_7[2]),
+    .b   (product_second_7[2]),
+    .sum (product_sum[2])
+  );
+
+  prefix_adder #(.WIDTH(PRODUCT_WIDTH)) imaginary_previous_adder (
+    .a   (product_first_7[3]),
+    .b   (product_second_7[3]),
+    .sum (product_sum[3])
+  );
+
+  logic [PRODUCT_WIDTH-1:0] product_sum_8 [0:3];
+
+  always_ff @(posedge gated_clk) begin
+    for (int part = 0; part < 4; part++) begin
+      product_sum_8[part] <= product_sum[part];
+    end
+  end
+
+  always_comb begin
+    for (int part = 0; part < 4; part++) begin
+      product_shifted[part] = PRODUCT_WIDTH'($signed(product_sum_8[part]) >>> step_copy);
+    end
+  end
+
+  logic [13:0] delta_9 [0:3];
+
+  always_ff @(posedge gated_clk) begin
+    for (int part = 0; part < 4; part++) begin
+      if (((product_sum_8[part][26:13] ^ {14{product_sum_8[part][27]}}) & overflow_mask) != '0) begin
+        delta_9[part] <= product_sum_8[part][27] ? 14'h2000 : 14'h1fff;
       end else begin
-        scaled[c] <= clamp_scaled(34'(correlation[c]) <<< 1);
+        delta_9[part] <= product_shifted[part][13:0];
       end
     end
   end
 
-  always_comb begin
-    for (int c = 0; c < 4; c++) begin
-      incremented[c] = 17'(scaled[c]) + 17'(signed'({1'b0, round_up}));
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    delta_i_0 <= incremented[0][14:1];
-    delta_q_0 <= incremented[1][14:1];
-    delta_i_1 <= incremented[2][14:1];
-    delta_q_1 <= incremented[3][14:1];
-  end
-
   // master read two cycles ahead, bins compared one cycle ahead
-  logic [5:0]  write_bin_0;
-  logic [5:0]  write_bin_1;
-  logic        forward_new_0;
-  logic        forward_old_0;
-  logic        forward_new_1;
-  logic        forward_old_1;
-  logic [27:0] gain_new_0;
-  logic [27:0] gain_old_0;
-  logic [27:0] gain_new_1;
-  logic [27:0] gain_old_1;
+  // The G1 bin of a pair is the G0 bin of the pair one stage ahead. The selects are one-hot, so the
+  // macro data passes a single and-or level. The Q halves use inverted copies, because synthesis
+  // merges identical registers and the inversion is what keeps two copies to halve the select fanout.
+  logic [2:0] select_0;
+  logic [2:0] select_1;
+  logic [2:0] deselect_0;
+  logic [2:0] deselect_1;
+  logic [2:0] choice_0;
+  logic [2:0] choice_1;
+
+  // bit 2 takes the result of the pair just ahead, bit 1 the one written now, bit 0 the macro
+  always_comb begin
+    choice_0[2] = update[9] && (bin[8] == bin[9]);
+    choice_0[1] = !choice_0[2] && update[10] && (bin[8] == bin[10]);
+    choice_0[0] = !choice_0[2] && !choice_0[1];
+    choice_1[2] = update[9] && (bin[9] == bin[10]);
+    choice_1[1] = !choice_1[2] && update[10] && (bin[9] == bin[11]);
+    choice_1[0] = !choice_1[2] && !choice_1[1];
+  end
 
   always_ff @(posedge clk) begin
     if (rst || kill) begin
       master_read <= 1'b0;
-      forward_new_0 <= 1'b0;
-      forward_old_0 <= 1'b0;
-      forward_new_1 <= 1'b0;
-      forward_old_1 <= 1'b0;
+      select_0 <= 3'b001;
+      select_1 <= 3'b001;
+      deselect_0 <= 3'b110;
+      deselect_1 <= 3'b110;
     end else begin
-      master_read <= update[10];
-      forward_new_0 <= update[12] && (bin_0[11] == bin_0[12]);
-      forward_old_0 <= master_write_0 && (bin_0[11] == write_bin_0);
-      forward_new_1 <= update[12] && (bin_1[11] == bin_1[12]);
-      forward_old_1 <= master_write_1 && (bin_1[11] == write_bin_1);
+      master_read <= update[7];
+      select_0 <= choice_0;
+      select_1 <= choice_1;
+      deselect_0 <= ~choice_0;
+      deselect_1 <= ~choice_1;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    master_read_address_0 <= bin_0[10];
-    master_read_address_1 <= bin_1[10];
+    master_read_address_0 <= bin[7];
+    master_read_address_1 <= bin[8];
   end
 
-  // update loop, with a carry-select add to keep the macro read, select, add and saturation in one cycle
-  function automatic logic signed [14:0] add_select(input logic [13:0] gain, input logic [13:0] delta);
-    logic [7:0]        low;
-    logic signed [7:0] high_carry_0;
-    logic signed [7:0] high_carry_1;
-    low = {1'b0, gain[6:0]} + {1'b0, delta[6:0]};
-    high_carry_0 = 8'($signed(gain[13:7])) + 8'($signed(delta[13:7]));
-    high_carry_1 = 8'($signed(gain[13:7])) + 8'($signed(delta[13:7])) + 8'sd1;
-    return low[7] ? {high_carry_1, low[6:0]} : {high_carry_0, low[6:0]};
-  endfunction
-
-  logic [27:0]        gain_0;
-  logic [27:0]        gain_1;
-  logic signed [14:0] sum_i_0;
-  logic signed [14:0] sum_q_0;
-  logic signed [14:0] sum_i_1;
-  logic signed [14:0] sum_q_1;
+  // update loop
+  logic [27:0] gain_new_0;
+  logic [27:0] gain_old_0;
+  logic [27:0] gain_new_1;
+  logic [27:0] gain_old_1;
+  logic [27:0] gain_0;
+  logic [27:0] gain_1;
+  logic [27:0] sum_0;
+  logic [27:0] sum_1;
 
   always_comb begin
-    if (forward_new_0) begin
-      gain_0 = gain_new_0;
-    end else if (forward_old_0) begin
-      gain_0 = gain_old_0;
-    end else begin
-      gain_0 = master_data_0;
-    end
-    if (forward_new_1) begin
-      gain_1 = gain_new_1;
-    end else if (forward_old_1) begin
-      gain_1 = gain_old_1;
-    end else begin
-      gain_1 = master_data_1;
-    end
-    sum_i_0 = add_select(gain_0[13:0], delta_i_0);
-    sum_q_0 = add_select(gain_0[27:14], delta_q_0);
-    sum_i_1 = add_select(gain_1[13:0], delta_i_1);
-    sum_q_1 = add_select(gain_1[27:14], delta_q_1);
+    gain_0[13:0] = ({14{select_0[2]}} & gain_new_0[13:0])
+                 | ({14{select_0[1]}} & gain_old_0[13:0])
+                 | ({14{select_0[0]}} & master_data_0[13:0]);
+    gain_0[27:14] = ({14{!deselect_0[2]}} & gain_new_0[27:14])
+                  | ({14{!deselect_0[1]}} & gain_old_0[27:14])
+                  | ({14{!deselect_0[0]}} & master_data_0[27:14]);
+    gain_1[13:0] = ({14{select_1[2]}} & gain_new_1[13:0])
+                 | ({14{select_1[1]}} & gain_old_1[13:0])
+                 | ({14{select_1[0]}} & master_data_1[13:0]);
+    gain_1[27:14] = ({14{!deselect_1[2]}} & gain_new_1[27:14])
+                  | ({14{!deselect_1[1]}} & gain_old_1[27:14])
+                  | ({14{!deselect_1[0]}} & master_data_1[27:14]);
+  end
+
+  // add and saturate
+  logic [14:0] loop_sum [0:3];
+
+  prefix_adder #(.WIDTH(15)) loop_adder_i_0 (
+    .a   ({gain_0[13], gain_0[13:0]}),
+    .b   ({delta_9[0][13], delta_9[0]}),
+    .sum (loop_sum[0])
+  );
+
+  prefix_adder #(.WIDTH(15)) loop_adder_q_0 (
+    .a   ({gain_0[27], gain_0[27:14]}),
+    .b   ({delta_9[1][13], delta_9[1]}),
+    .sum (loop_sum[1])
+  );
+
+  prefix_adder #(.WIDTH(15)) loop_adder_i_1 (
+    .a   ({gain_1[13], gain_1[13:0]}),
+    .b   ({delta_9[2][13], delta_9[2]}),
+    .sum (loop_sum[2])
+  );
+
+  prefix_adder #(.WIDTH(15)) loop_adder_q_1 (
+    .a   ({gain_1[27], gain_1[27:14]}),
+    .b   ({delta_9[3][13], delta_9[3]}),
+    .sum (loop_sum[3])
+  );
+
+  always_comb begin
+    sum_0[13:0] = saturate15(loop_sum[0]);
+    sum_0[27:14] = saturate15(loop_sum[1]);
+    sum_1[13:0] = saturate15(loop_sum[2]);
+    sum_1[27:14] = saturate15(loop_sum[3]);
   end
 
   always_ff @(posedge gated_clk) begin
-    gain_new_0 <= {saturate14(34'(sum_q_0)), saturate14(34'(sum_i_0))};
-    gain_new_1 <= {saturate14(34'(sum_q_1)), saturate14(34'(sum_i_1))};
+    gain_new_0 <= sum_0;
+    gain_new_1 <= sum_1;
     gain_old_0 <= gain_new_0;
     gain_old_1 <= gain_new_1;
-    write_bin_0 <= bin_0[12];
-    write_bin_1 <= bin_1[12];
   end
 
-  always_ff @(posedge clk) begin
-    if (rst || kill) begin
-      master_write_0 <= 1'b0;
-      master_write_1 <= 1'b0;
-    end else begin
-      master_write_0 <= update[12];
-      master_write_1 <= update[12];
-    end
-  end
-
-  assign master_write_address_0 = write_bin_0;
-  assign master_write_address_1 = write_bin_1;
+  assign master_write_0 = update[10];
+  assign master_write_1 = update[10];
+  assign master_write_address_0 = bin[10];
+  assign master_write_address_1 = bin[11];
   assign master_write_data_0 = gain_new_0;
   assign master_write_data_1 = gain_new_1;
 

@@ -73,6 +73,7 @@ module regs (
   logic [7:0]  latency;
   logic        master_dirty;
   logic [2:0]  run_result;
+  logic [2:0]  status_result;
   logic        sticky_underrun;
   logic        sticky_busy_access;
   logic        sticky_start_refused;
@@ -275,7 +276,9 @@ module regs (
     end
   end
 
-  assign status = {20'd0, sticky_copy_refused, sticky_start_refused, sticky_busy_access, sticky_underrun, 1'b0, run_result, outstanding, master_dirty, copy_pending, run_busy};
+  // busy falls in the cycle that carries the result, so the result is passed on in that cycle too
+  assign status_result = result_valid ? result : run_result;
+  assign status = {20'd0, sticky_copy_refused, sticky_start_refused, sticky_busy_access, sticky_underrun, 1'b0, status_result, outstanding, master_dirty, copy_pending, run_busy};
 
   // read data, taken in the cycle in which the macro word is valid
   always_comb begin
