@@ -1,0 +1,212 @@
+# usage: CHECK_DB=build/flow/place.odb openroad -exit scripts/check_floorplan.tcl
+source flow/setup.tcl
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+
+proc fail {message} {
+  global failures
+  puts "FAIL $message"
+  incr failures
+}
+
+proc um {value} {
+  global dbu
+  return [expr {double($value) / $dbu}]
+}
+
+# outline: 1.6:1 less the northeast notch of 0.4 W by 0.45 H
+set die [$block getDieArea]
+set width [um [$die dx]]
+set height [um [$die dy]]
+set notch_x ""
+set notch_y ""
+set points [[$block getDieAreaPolygon] getPoints]
+for {set index 0} {$index < [$points size]} {incr index} {
+  set point [$points get $index]
+  set x [um [$point getX]]
+  set y [um [$point getY]]
+  if {$x > 0.01 && $x < $width - 0.01 && $y > 0.01 && $y < $height - 0.01} {
+    set notch_x $x
+    set notch_y $y
+  }
+}
+if {$notch_x eq ""} {
+  fail "outline: no notch in the die"
+} else {
+  if {abs($width / $height - 1.6) > 0.01} { fail [format "outline: aspect %.3f, not 1.6" [expr {$width / $height}]] }
+  if {abs(($width - $notch_x) / $width - 0.4) > 0.01} { fail [format "outline: notch %.3f of W" [expr {($width - $notch_x) / $width}]] }
+  if {abs(($height - $notch_y) / $height - 0.45) > 0.01} { fail [format "outline: notch %.3f of H" [expr {($height - $notch_y) / $height}]] }
+}
+puts [format "outline: W %.3f H %.3f, notch at (%.3f, %.3f)" $width $height $notch_x $notch_y]
+
+# utilization over the notched core, taps and fill left out
+set core [$block getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set margin [um [$core xMin]]
+set core_area [expr {$core_area - ($width - $notch_x) * ($height - $notch_y)}]
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } elseif {[$master getType] ni {CORE_WELLTAP CORE_SPACER}} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set utilization [expr {($cell_area + $macro_area) / $core_area}]
+puts [format "utilization: %.1f%% (cells %.1f um2, macros %.1f um2, core %.1f um2)" [expr {100 * $utilization}] $cell_area $macro_area $core_area]
+if {$utilization > 0.70} { fail [format "utilization %.1f%% over 70%%" [expr {100 * $utilization}]] }
+
+# macros: inside the core, R0 or MY by role, every signal pin centred on an M4 track, halo clear of cells
+# macro signal pins are all on M4
+set m4 [[ord::get_db_tech] findLayer M4]
+set grid [$block findTrackGrid $m4]
+set track_origin [um [lindex [$grid getGridPatternY 0] 0]]
+set track_pitch [um [lindex [$grid getGridPatternY 0] 2]]
+foreach inst $macros {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  set box [$inst getBBox]
+  set orientation [$inst getOrient]
+  if {[regexp {lane[^0-9/]*([0-3])} $name -> lane] && $master eq "fakeram7_64x28"} {
+    set wanted [expr {$lane < 2 ? "R0" : "MY"}]
+  } else {
+    set wanted R0
+  }
+  if {$orientation ne $wanted} { fail "macro $name: orientation $orientation, not $wanted" }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { fail "macro $name: not fixed" }
+  set off_track 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set pin [$iterm getBBox]
+    set centre [expr {([um [$pin yMin]] + [um [$pin yMax]]) / 2}]
+    set steps [expr {($centre - $track_origin) / $track_pitch}]
+    if {abs($steps - round($steps)) > 0.001} { incr off_track }
+  }
+  if {$off_track} { fail "macro $name: $off_track pins off the M4 tracks" }
+}
+puts "macros: [llength $macros] checked"
+
+# keep-outs: no standard cell within 2 um of a macro, nor outside the notched core
+set intruders 0
+set outside 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  set x0 [um [$box xMin]]
+  set y0 [um [$box yMin]]
+  set x1 [um [$box xMax]]
+  set y1 [um [$box yMax]]
+  if {$x1 > $notch_x - $margin + 0.001 && $y1 > $notch_y - $margin + 0.001} { incr outside }
+  foreach macro $macros {
+    set keep [$macro getBBox]
+    if {$x1 > [um [$keep xMin]] - 2.0 + 0.001 && $x0 < [um [$keep xMax]] + 2.0 - 0.001 &&
+        $y1 > [um [$keep yMin]] - 2.0 + 0.001 && $y0 < [um [$keep yMax]] + 2.0 - 0.001} {
+      if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} { incr intruders }
+    }
+  }
+}
+if {$intruders} { fail "keep-out: $intruders cells inside a macro halo" }
+if {$outside} { fail "keep-out: $outside cells in the notch" }
+
+# pins by side
+proc side_of {box} {
+  global width height notch_x notch_y
+  set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
+  set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
+  if {[um [$box yMin]] < 0.001} { return south }
+  if {[um [$box xMin]] < 0.001} { return west }
+  if {abs([um [$box yMax]] - $height) < 0.001 && $x < $notch_x} { return north }
+  if {abs([um [$box yMax]] - $notch_y) < 0.001 && $x > $notch_x} { return notch_south }
+  if {abs([um [$box xMax]] - $notch_x) < 0.001 && $y > $notch_y} { return notch_west }
+  return elsewhere
+}
+proc wanted_side {name} {
+  if {[regexp {^dac_[iq]\[(\d+)\]$} $name -> bit]} { return [expr {$bit < 20 ? "notch_south" : "notch_west"}] }
+  if {$name eq "dac_valid"} { return notch_south }
+  if {[string match obs_* $name]} { return north }
+  if {[string match enc_* $name]} { return west }
+  if {[regexp {^(cfg|core|scan)_} $name]} { return south }
+  return unknown
+}
+set misplaced 0
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set bpins [$bterm getBPins]
+  if {![llength $bpins]} {
+    fail "pin $name: not placed"
+    continue
+  }
+  foreach bpin $bpins {
+    foreach box [$bpin getBoxes] {
+      set side [side_of $box]
+      set layer [[$box getTechLayer] getName]
+      if {$side ne [wanted_side $name]} {
+        fail "pin $name: on $side, not [wanted_side $name]"
+        incr misplaced
+      }
+      if {$layer ni {M3 M4 M5 M6 M7}} { fail "pin $name: on $layer" }
+    }
+  }
+}
+puts "pins: [llength [$block getBTerms]] checked"
+
+# routing layers M1 to M7, in the flow's settings and in any wiring present
+if {$max_routing_layer ne "M7"} { fail "flow: top routing layer $max_routing_layer, not M7" }
+set top_level [[[ord::get_db_tech] findLayer M7] getRoutingLevel]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set op [$decoder next]] != 9} {
+    if {[$decoder getLayer] ne "NULL" && [[$decoder getLayer] getRoutingLevel] > $top_level} {
+      fail "net [$net getName]: wire above M7"
+      break
+    }
+  }
+}
+
+# scan: every flop but the reset synchronizers' is a scan flop; chains once they are stitched
+set scan_flops {}
+set plain_flops {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} { lappend scan_flops $inst }
+  if {[regexp {^DFF} $master] && ![regexp {reset_sync} [$inst getName]]} { lappend plain_flops [$inst getName] }
+}
+if {[llength $plain_flops]} { fail "scan: [llength $plain_flops] flops without a scan twin, such as [lindex $plain_flops 0]" }
+set stitched 0
+foreach inst $scan_flops {
+  if {[[$inst findITerm SI] getNet] ne "NULL"} { incr stitched }
+}
+puts "scan: [llength $scan_flops] scan flops, $stitched with a connected scan input"
+if {$stitched} {
+  set chains 0
+  foreach bterm [$block getBTerms] {
+    if {[string match scan_in* [$bterm getName]] && [llength [[$bterm getNet] getITerms]]} { incr chains }
+  }
+  if {$chains != 16} { fail "scan: $chains chains, not 16" }
+  if {$stitched != [llength $scan_flops]} { fail "scan: [expr {[llength $scan_flops] - $stitched}] scan flops outside the chains" }
+} else {
+  puts "scan: chains not stitched yet"
+}
+
+# supplies: every cell and macro reaches the grid
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} message]} { fail "grid $net: $message" }
+}
+
+if {$failures} {
+  puts "check_floorplan: $failures failures"
+  exit 1
+}
+puts "check_floorplan: pass"
