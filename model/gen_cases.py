@@ -51,6 +51,27 @@ def shaped_master(generator, expansion, skew):
     return g0, g1
 
 
+# the writes of the LMS in order (table index, gain), G0 then G1 for each pair, checked against holtite.lms
+def lms_writes(xcap, zcap, lag, k, shift, g0, g1):
+    tables = [list(g0), list(g1)]
+    writes = []
+    for n in range(holtite.LMS_FIRST, holtite.LMS_LAST + 1):
+        z = zcap[n + lag]
+        product = holtite.multiply(k, z)
+        kz = ((product[0] + 128) >> 8, (product[1] + 128) >> 8)
+        e = holtite.saturate_pair((xcap[n][0] - kz[0], xcap[n][1] - kz[1]), 14)
+        for table, x in ((0, xcap[n]), (1, xcap[n - 1])):
+            p = holtite.multiply_conjugate(e, x)
+            d = holtite.saturate_pair((holtite.round_shift(p[0], shift), holtite.round_shift(p[1], shift)), 14)
+            b = holtite.magnitude_bin(x)
+            gain = tables[table][b]
+            tables[table][b] = holtite.saturate_pair((gain[0] + d[0], gain[1] + d[1]), 14)
+            writes.append((64 * table + b, tables[table][b]))
+    if (tables[0], tables[1]) != tuple(holtite.lms(xcap, zcap, lag, k, shift, g0, g1)):
+        raise ValueError("LMS write order disagrees with the model")
+    return writes
+
+
 def compressing_pa(depth):
     return [256 - depth * i * i // (47 * 47) for i in range(48)]
 
@@ -65,6 +86,8 @@ class Case:
         self.masters = []
         self.pa = []
         self.adapt = []
+        self.writes = []
+        self.steps = False
 
     def add_master(self, master):
         self.masters.append(master)
@@ -137,6 +160,8 @@ class Case:
             lag, metric, ok = holtite.align(xcap, zcap, 32)
             if ok:
                 n0, n1 = holtite.lms(xcap, zcap, lag, norm, 12, g0, g1)
+                if not self.steps:
+                    self.writes.extend(lms_writes(xcap, zcap, lag, norm, 12, g0, g1))
                 result = 1
             else:
                 n0, n1 = g0, g1
@@ -146,6 +171,7 @@ class Case:
             table = [holtite.pack_gain(g) for g in n0 + n1]
             entries.append((s, lag, metric, result, window, table))
         self.adapt.append(entries)
+        self.steps = self.steps or bool(self.writes)
         return entries
 
     def write(self, root):
@@ -178,6 +204,8 @@ class Case:
                     lines.extend(window)
                     lines.extend(table)
             dump("adapt.hex", lines, 16)
+        if self.writes:
+            dump("lms_writes.hex", [index << 28 | holtite.pack_gain(gain) for index, gain in self.writes], 9)
 
 
 def workload():
@@ -202,13 +230,25 @@ def bypass():
 ROTATIONS = ((256, 0, (16, 0)), (0, 256, (0, -16)), (-256, 0, (-16, 0)), (181, 181, (11, -11)))
 
 
+# redraws the data until x(511) of the capture and the sample before it fall in different bins
+def capture_words(case, mod, pilots, blocks, block):
+    start = 4 * holtite.block_start_cycle(block)
+    while True:
+        words = random_words(case.generator, word_count(mod, pilots, blocks))
+        x = holtite.resample(holtite.frame_chips(words, mod, pilots, TAPS), TAPS)
+        predecessor = x[start - 1] if start > 0 else (0, 0)
+        if holtite.magnitude_bin(predecessor) != holtite.magnitude_bin(x[start + holtite.CAPTURE_SAMPLES - 1]):
+            return words
+
+
 def adapt():
     case = Case("adapt", 3)
     master = case.add_master(shaped_master(case.generator, 200, 1))
     # odd cases start during block 0 and capture block 1, whose first sample has a real predecessor
     for number, (depth, (cos, sin, norm)) in enumerate(zip((60, 80, 70, 90), ROTATIONS)):
         block = number % 2
-        _, x, dac = case.new_frame(QAM16, True, False, master, blocks=1 + block)
+        words = capture_words(case, QAM16, True, 1 + block, block)
+        x, dac = case.add_frame(words, QAM16, True, False, master)
         case.add_adapt(x, dac, master, compressing_pa(depth), cos, sin, norm, block)
     return case
 
@@ -261,6 +301,13 @@ def reset_enc():
         case.new_frame(BPSK, False, True, None)
     for words in single:
         case.add_empty_frame(words, BPSK, False, True, None)
+
+    # a long frame cut by an enc reset near the end of its first block, then a frame sent after the release
+    words = random_words(case.generator, word_count(BPSK, False, 3))
+    case.add_words(words, BPSK)
+    for available in (6, 7, 8):
+        case.add_frame(words, BPSK, False, True, None, cut_words=available)
+    case.new_frame(BPSK, False, True, None)
     return case
 
 

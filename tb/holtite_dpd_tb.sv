@@ -49,7 +49,13 @@ module holtite_dpd_tb;
   localparam int OBS_DELAY_SETTING = 2;
   localparam int GAP_OBS_DELAY = 24;
 
+  // the abort is written this many core cycles before a complete run would end, inside the 448-cycle LMS
+  localparam int LMS_ABORT_LEAD = 300;
+  localparam int LMS_WRITES = 896;
+  localparam int ALIGN_ABORT_LEAD = 60;
+
   localparam int BOUND_CFG_CYCLES = 24;
+  localparam real CORE_RESET_NS = 40.0;
   localparam int EXPECTED_LATENCY = 12;
   localparam int LATENCY_LIMIT = 16;
 
@@ -155,9 +161,11 @@ module holtite_dpd_tb;
   int unsigned random_state = 1;
   int errors = 0;
   int reset_events = 0;
+  int core_reset_length = 43;
 
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
+    core_reset_length = int'($ceil(CORE_RESET_NS / core_period));
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     random_state = 32'h9E3779B9 ^ (seed * 32'h85EBCA6B);
@@ -254,13 +262,15 @@ module holtite_dpd_tb;
   int cfg_low_cfg = 0;
   logic cfg_ack_before = 1'b0;
 
+  // cfg_ack seen here was set by the previous edge, so it is judged against the counts of that edge.
+  // core may complete an access in the first three cfg cycles of its reset, cfg in none of its own.
   always @(posedge cfg_clk) begin
-    core_low_cfg = core_rst_n ? 0 : core_low_cfg + 1;
-    cfg_low_cfg = cfg_rst_n ? 0 : cfg_low_cfg + 1;
-    if (bench_ready && cfg_ack && !cfg_ack_before && (core_low_cfg > 2 || cfg_low_cfg > 2)) begin
-      fail("cfg_ack rose while core or cfg is in reset");
+    if (bench_ready && cfg_ack && !cfg_ack_before && (core_low_cfg > 3 || cfg_low_cfg > 0)) begin
+      fail($sformatf("cfg_ack rose with core in reset for %0d and cfg for %0d cfg cycles", core_low_cfg, cfg_low_cfg));
     end
     cfg_ack_before = cfg_ack;
+    core_low_cfg = core_rst_n ? 0 : core_low_cfg + 1;
+    cfg_low_cfg = cfg_rst_n ? 0 : cfg_low_cfg + 1;
   end
 
   int core_low_enc = 0;
@@ -465,6 +475,7 @@ module holtite_dpd_tb;
   logic [27:0] masters [0:1023];
   logic [31:0] pa_table [0:511];
   logic [63:0] adapt_table [0:16383];
+  logic [34:0] lms_write_table [0:16383];
 
   task automatic load_case(input string name, input bit has_master, input bit has_adapt);
     string folder;
@@ -478,6 +489,7 @@ module holtite_dpd_tb;
     if (has_adapt) begin
       $readmemh({folder, "pa.hex"}, pa_table);
       $readmemh({folder, "adapt.hex"}, adapt_table);
+      $readmemh({folder, "lms_writes.hex"}, lms_write_table);
     end
   endtask
 
@@ -790,18 +802,17 @@ module holtite_dpd_tb;
   endtask
 
   int found_window = 0;
+  int run_span = 0;
+  int abort_offset = 0;
+  int lms_offset = 0;
 
-  task automatic check_adaptation(input int subcase, input int result, input string label);
+  // finds the model's window that matches the observation capture, -1 if none
+  task automatic locate_window(input int subcase, input string label, output int base);
     logic [63:0] window [0:CHECK_WORDS-1];
-    logic [27:0] reference [0:127];
-    logic [31:0] align_value;
-    int base;
     int candidate;
     int match_count;
-    int lag;
-    int metric;
-    int want;
 
+    base = -1;
     for (int w = 0; w < CHECK_WORDS; w++) begin
       read_capture_word(CAPTURE_OBS, CHECK_FIRST_WORD + w, window[w]);
     end
@@ -826,13 +837,27 @@ module holtite_dpd_tb;
     if (candidate < 0) begin
       fail($sformatf("%s: observation capture words %0d to %0d match no window the model allows (word %0d reads %h)",
                      label, CHECK_FIRST_WORD, CHECK_FIRST_WORD + CHECK_WORDS - 1, CHECK_FIRST_WORD, window[0]));
+      base = -1;
       return;
     end
     if (match_count > 1) begin
       fail($sformatf("%s: observation capture matches %0d windows", label, match_count));
     end
-
     base = (subcase * CANDIDATES + candidate) * CANDIDATE_LINES;
+  endtask
+
+  task automatic check_adaptation(input int subcase, input int result, input string label);
+    logic [27:0] reference [0:127];
+    logic [31:0] align_value;
+    int base;
+    int lag;
+    int metric;
+    int want;
+
+    locate_window(subcase, label, base);
+    if (base < 0) begin
+      return;
+    end
     lag = int'(adapt_table[base][47:32]);
     metric = int'(adapt_table[base][31:16]);
     want = int'(adapt_table[base][15:0]);
@@ -1089,7 +1114,156 @@ module holtite_dpd_tb;
     end
     expect_run(frame, 1, 4000, label);
     wait_run_end(label, result);
+    if (pa_table[PA_LINES * subcase + 52] == 0) begin
+      run_span = int'(u_dac.cycle - u_dac.run_rise[(next_run - 1) % u_dac.RUNS]);
+    end
     check_adaptation(subcase, result, label);
+  endtask
+
+  task automatic silent_amplifier();
+    for (int i = 0; i < 48; i++) begin
+      u_pa.gain[i] = 0;
+    end
+  endtask
+
+  // an observation of zeros gives every lag the same metric, below the one of the run before
+  task automatic failed_alignment(input int frame, input string label);
+    logic [31:0] value;
+    logic [31:0] align_value;
+    int result;
+
+    read_register(ALIGN, align_value);
+    prepare_lanes(0, 2, 1'b1);
+    silent_amplifier();
+    write_register(STEP, {16'd0, align_value[15:8], 8'h0C});
+    clear_sticky();
+    command(START);
+    send_frame(frame);
+    expect_run(frame, 1, 4000, label);
+    wait_run_end(label, result);
+    read_register(ALIGN, value);
+    note($sformatf("%s: ALIGN_MIN %0d, lag %0d metric %0d, RESULT %0d", label, align_value[15:8], value[5:0],
+                   value[15:8], result));
+    if (result != RESULT_ALIGN || value[5:0] != 6'd0 || value[15:8] >= align_value[15:8]) begin
+      fail($sformatf("%s: RESULT %0d, ALIGN lag %0d metric %0d, expected RESULT %0d at lag 0 below %0d", label, result,
+                     value[5:0], value[15:8], RESULT_ALIGN, align_value[15:8]));
+    end
+    expect_status(MASTER_DIRTY | DONE_OUTSTANDING, 32'h0, {label, ": master stays clean"});
+    check_master(0, label);
+    write_register(STEP, 32'h0000_200C);
+  endtask
+
+  // abort while the LMS runs, placed from the length of a complete run of the same frame
+  task automatic abort_in_lms(input int frame, input int subcase, input string label);
+    logic [31:0] value;
+    int result;
+    int base;
+    int same_final;
+    int same_start;
+    int first_write;
+    int prefix;
+    logic [27:0] seen [0:127];
+    logic [27:0] state [0:127];
+
+    prepare_lanes(0, 2, 1'b1);
+    set_amplifier(subcase);
+    write_register(NORM, pa_table[PA_LINES * subcase + 51]);
+    clear_sticky();
+    command(START);
+    send_frame(frame);
+    wait_rise(4000, label);
+    while (int'(u_dac.cycle - u_dac.run_rise[next_run % u_dac.RUNS]) < run_span - LMS_ABORT_LEAD) begin
+      @(posedge core_clk);
+    end
+    abort_offset = int'(u_dac.cycle - u_dac.run_rise[next_run % u_dac.RUNS]);
+    command(ABORT);
+    expect_run(frame, 1, 4000, label);
+    wait_run_end(label, result);
+    if (result != RESULT_ABORT) begin
+      fail($sformatf("%s: RESULT %0d, expected %0d", label, result, RESULT_ABORT));
+    end
+    expect_status(MASTER_DIRTY | RUN_BUSY, MASTER_DIRTY, {label, ": master dirty after a partial update"});
+
+    locate_window(subcase, label, base);
+    if (base < 0) begin
+      return;
+    end
+    same_final = 0;
+    same_start = 0;
+    for (int i = 0; i < 128; i++) begin
+      read_register(MASTER_G0 + 12'(i), value);
+      seen[i] = value[27:0];
+      if (value[27:0] == adapt_table[base + 1 + CHECK_WORDS + i][27:0]) begin
+        same_final++;
+      end
+      if (value[27:0] == masters[i]) begin
+        same_start++;
+      end
+    end
+    note($sformatf("%s: %0d master words as before the run, %0d as after a complete LMS", label, same_start, same_final));
+    if (same_final == 128 || same_start == 128) begin
+      fail($sformatf("%s: master is not a partial update (%0d words as before, %0d as after the complete LMS)", label,
+                     same_start, same_final));
+    end
+
+    // the master must equal the starting tables with the model's writes applied in order up to some pair
+    first_write = (base / CANDIDATE_LINES - subcase * CANDIDATES) * LMS_WRITES;
+    for (int i = 0; i < 128; i++) begin
+      state[i] = masters[i];
+    end
+    prefix = -1;
+    for (int j = 0; j <= LMS_WRITES && prefix < 0; j += 2) begin
+      int wrong;
+      wrong = 0;
+      for (int i = 0; i < 128; i++) begin
+        wrong += int'(state[i] != seen[i]);
+      end
+      if (wrong == 0) begin
+        prefix = j / 2;
+      end else if (j < LMS_WRITES) begin
+        logic [34:0] g0_write;
+        logic [34:0] g1_write;
+        g0_write = lms_write_table[first_write + j];
+        g1_write = lms_write_table[first_write + j + 1];
+        state[g0_write[34:28]] = g0_write[27:0];
+        state[g1_write[34:28]] = g1_write[27:0];
+      end
+    end
+    if (prefix < 0) begin
+      fail($sformatf("%s: master after the abort is no ordered prefix of the LMS updates", label));
+    end else begin
+      note($sformatf("%s: master holds the updates of pairs 1 to %0d", label, prefix));
+      lms_offset = abort_offset - prefix;
+    end
+  endtask
+
+  // abort placed shortly before the LMS start found above, with ALIGN_MIN at zero so that any metric passes
+  task automatic abort_before_lms(input int frame, input int subcase, input string label);
+    int result;
+
+    if (lms_offset <= ALIGN_ABORT_LEAD) begin
+      fail($sformatf("%s: no LMS start known to place the abort", label));
+      return;
+    end
+    prepare_lanes(0, 2, 1'b1);
+    set_amplifier(subcase);
+    write_register(STEP, 32'h0000_000C);
+    clear_sticky();
+    command(START);
+    send_frame(frame);
+    wait_rise(4000, label);
+    while (int'(u_dac.cycle - u_dac.run_rise[next_run % u_dac.RUNS]) < lms_offset - ALIGN_ABORT_LEAD) begin
+      @(posedge core_clk);
+    end
+    command(ABORT);
+    expect_run(frame, 1, 4000, label);
+    wait_run_end(label, result);
+    if (result != RESULT_ABORT) begin
+      fail($sformatf("%s: RESULT %0d, expected %0d", label, result, RESULT_ABORT));
+    end
+    expect_status(MASTER_DIRTY | RUN_BUSY, 32'h0, {label, ": master clean after an abort before the LMS"});
+    check_master(0, label);
+    write_register(STEP, 32'h0000_200C);
   endtask
 
   task automatic test_adapt();
@@ -1100,6 +1274,9 @@ module holtite_dpd_tb;
       prepare_lanes(0, 2, 1'b1);
       adapt_once(r, r, names[r]);
     end
+    failed_alignment(0, "silent observation");
+    abort_in_lms(0, 0, "abort in the LMS");
+    abort_before_lms(0, 0, "abort before the LMS");
   endtask
 
   task automatic test_refusals();
@@ -1396,6 +1573,29 @@ module holtite_dpd_tb;
       slot_add(first + 1, -1, -1, 1'b0, 1'b0);
       expect_slots(400, 20000, $sformatf("enc reset %0d core cycles after a word", k));
     end
+
+    // enc reset while the framer holds the last word before a unique word, so the next frame's words
+    // can arrive before the cut frame needs another word
+    for (int k = 0; k < 14; k++) begin
+      longint rise;
+      wait_quiet(20, 4000);
+      clear_sticky();
+      send_frame(30);
+      wait_rise(4000, "long frame before the enc reset");
+      rise = u_dac.cycle;
+      while (u_dac.cycle < rise + 220 + 8 * k) begin
+        @(posedge core_clk);
+      end
+      reset_enc(4);
+      send_frame(34);
+      slots_clear();
+      slot_add(31, 32, 33, 1'b0, 1'b0);
+      slot_add(34, -1, -1, 1'b0, 1'b0);
+      expect_slots(400, 20000, $sformatf("enc reset %0d core cycles into a long frame", 220 + 8 * k));
+      if (slot_choice[0] >= 0) begin
+        note($sformatf("enc reset %0d cycles into the long frame: cut after %0d words", 220 + 8 * k, slot_choice[0] - 25));
+      end
+    end
     expect_register(ID, 32'hFFFFFFFF, ID_VALUE, "register port after enc resets");
   endtask
 
@@ -1421,7 +1621,7 @@ module holtite_dpd_tb;
       fail("the long frame was received whole before the core reset");
     end
     fork
-      reset_core(4);
+      reset_core(core_reset_length);
       begin
         send_frame(1);
       end
@@ -1459,7 +1659,7 @@ module holtite_dpd_tb;
         begin
           @(posedge cfg_req);
           core_cycles(k);
-          reset_core(4);
+          reset_core(core_reset_length);
         end
       join
       expect_register(ID, 32'hFFFFFFFF, ID_VALUE, "access after the reset");
@@ -1478,13 +1678,45 @@ module holtite_dpd_tb;
       end
       core_cycles(k);
 
-      // words sent while the enc side has not yet seen the reset would be dropped as a cut frame
-      reset_core(4);
+      // the next frame goes out in the first enc cycle after the release and must arrive whole
+      reset_core(core_reset_length);
       send_frame(first + 1);
       slots_clear();
       slot_add(first, 6 + k % 2, -1, 1'b1, 1'b1);
       slot_add(first + 1, -1, -1, 1'b0, 1'b0);
       expect_slots(400, 20000, $sformatf("core reset %0d core cycles after a word", k));
+    end
+
+    // a frame offered in the first enc cycles of a core reset is dropped whole once any word of it is taken
+    for (int k = 0; k < 8; k++) begin
+      int accepted_before;
+      int taken;
+      wait_quiet(20, 4000);
+      fork
+        reset_core(core_reset_length);
+        begin
+          wait (core_rst_n == 1'b0);
+          repeat (k / 2) @(posedge enc_clk);
+          if (k % 2 == 1) begin
+            @(negedge enc_clk);
+          end
+          accepted_before = u_enc.accepted;
+          send_frame(1);
+        end
+      join
+      taken = u_enc.accepted - accepted_before;
+      note($sformatf("frame offered %0d enc half cycles into a core reset, %0d words taken in reset", k, taken));
+      send_frame(3);
+      slots_clear();
+      if (taken == 0) begin
+        slot_add(1, -1, -1, 1'b0, 1'b0);
+      end
+      slot_add(3, -1, -1, 1'b0, 1'b0);
+      expect_slots(400, 20000, $sformatf("frame offered %0d enc half cycles into a core reset, %0d words taken in reset",
+                                         k, taken));
+      if (u_enc.pending() != 0) begin
+        fail($sformatf("%0d words never taken after a core reset", u_enc.pending()));
+      end
     end
   endtask
 
@@ -1553,7 +1785,7 @@ module holtite_dpd_tb;
     for (int w = 0; w < 4; w++) begin
       read_capture_word(CAPTURE_OBS, w, earlier[w]);
     end
-    reset_core(4);
+    reset_core(core_reset_length);
     write_register(CTRL, ctrl_value(0, 1'b0, 1'b0));
     expect_status(32'hFFFFFFFF, 32'h0, "STATUS after core reset");
     start_armed_check("start after core reset");
@@ -1622,7 +1854,7 @@ module holtite_dpd_tb;
       while (u_dac.cycle < accepted_cycle + word_to_dac + offset) begin
         @(posedge core_clk);
       end
-      reset_core(4);
+      reset_core(core_reset_length);
       slots_clear();
       slot_add(frame, -1, -1, 1'b1, 1'b1);
       expect_slots(400, 20000, "frame across a core reset");
@@ -1657,7 +1889,7 @@ module holtite_dpd_tb;
         fork
           begin
             core_cycles(random_range(0, 20));
-            reset_core(4 + random_range(0, 3));
+            reset_core(core_reset_length + random_range(0, 3));
           end
           begin
             core_cycles(random_range(0, 20));
@@ -1689,7 +1921,7 @@ module holtite_dpd_tb;
     wait_rise(4000, "traffic before the joint reset");
     core_cycles(50);
     fork
-      reset_core(4);
+      reset_core(core_reset_length);
       reset_obs(4);
       reset_enc(4);
       reset_cfg(4);
