@@ -12,9 +12,9 @@ export RTL_FILES
 
 SYNTH_INPUTS := design.json $(RTL_FILES) flow/synth.tcl
 FLOORPLAN_INPUTS := flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/macros.tcl flow/regions.tcl flow/pins.tcl flow/pdn.tcl
-PLACE_INPUTS := flow/setup.tcl flow/place.tcl flow/report.tcl constraints/holtite_dpd.sdc constraints/func.sdc
+PLACE_INPUTS := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/scan_domains.tcl flow/report.tcl constraints/holtite_dpd.sdc constraints/func.sdc
 
-.PHONY: synth floorplan place ci-place early check-floorplan picture cts route final signoff clean-flow FORCE
+.PHONY: ci model-test function synth floorplan place ci-place early check-floorplan picture cts route final signoff clean-flow FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -43,22 +43,31 @@ $(BUILD)/floorplan.odb: $(BUILD)/floorplan.hash $(BUILD)/synth.v
 
 $(BUILD)/place.odb: $(BUILD)/place.hash $(BUILD)/floorplan.odb
 	$(OPENROAD) flow/place.tcl > $(BUILD)/place.log 2>&1 || (tail -20 $(BUILD)/place.log; exit 1)
-	@grep -E '^place:' $(BUILD)/place.log
+	@grep -E '^(scan|place):' $(BUILD)/place.log
 
 check-floorplan: $(BUILD)/place.odb
 	CHECK_DB=$(BUILD)/place.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 picture: $(BUILD)/place.png
 
-$(BUILD)/place.png: $(BUILD)/place.odb flow/picture.py
-	echo 'read_db $(BUILD)/place.odb; write_def $(BUILD)/place.def' > $(BUILD)/picture.tcl
-	$(OPENROAD) $(BUILD)/picture.tcl > $(BUILD)/picture.log 2>&1
-	PICTURE_DEF=$(BUILD)/place.def PICTURE_PNG=$@ klayout -zz -r flow/picture.py
+# cells coloured by unit, drawn from the placed database
+$(BUILD)/place.png: $(BUILD)/place.odb scripts/layout_picture.tcl scripts/layout_picture.py
+	PICTURE_DB=$(BUILD)/place.odb PICTURE_BOXES=$(BUILD)/place_boxes.txt $(OPENROAD) scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1
+	PICTURE_BOXES=$(BUILD)/place_boxes.txt PICTURE_PNG=$@ klayout -zz -r scripts/layout_picture.py
 
 early: $(BUILD)/place.odb
 	signoff run signoff/$(TOP).toml -j $(NUM_THREADS) --out $(EARLY_OUT) --early $(BUILD)/place.odb
 
-# continuous integration: the flow through global placement, the floorplan check and the early sign-off
+# continuous integration: the model's self-checks, the bench and its mutants, then the flow through global
+# placement, the floorplan check and the early sign-off
+ci: model-test function ci-place
+
+model-test:
+	python3 -m pytest -q model
+
+function:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j 8 --out build/signoff/$(TOP).function
+
 ci-place: place check-floorplan early
 
 # second round: clock tree, routing and the final views

@@ -13,6 +13,8 @@ if {$sdc_mode eq "func"} {
   set_case_analysis 0 [get_ports scan_mode]
   # scan enable low, so the scan flops capture D and the clock gates follow their enables
   set_case_analysis 0 [get_ports scan_en]
+  # scan inputs reach only the scan flops' SI pins, which scan_en low leaves unread, so they are held low too
+  set_case_analysis 0 [get_ports {scan_in[*]}]
 } else {
   create_clock -name scan -period 10000 [get_ports scan_clk]
 

@@ -9,7 +9,7 @@ foreach cell $dont_use_cells { set_dont_use [get_lib_cells $cell] }
 
 source flow/scan.tcl
 
-# outline from the scan netlist at 52% over the notched core
+# cell and macro area of the scan netlist
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -19,35 +19,19 @@ foreach inst [$block getInsts] {
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}] } else { set cell_area [expr {$cell_area + $area}] }
 }
-set utilization 0.52
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
+
+# The outline is locked at H 129.60 um (W 207.36 um), where the placed scan netlist and the macros fill 52%
+# of the notched core. DIE_HEIGHT overrides it for a trial, in steps of 2.16 um; note that heights from
+# 131.76 to 136.08 um leave some lane macros off the power grid (PSM-0069).
+set height 129.60
+if {[info exists ::env(DIE_HEIGHT)]} { set height $::env(DIE_HEIGHT) }
+set width [expr {round(1.6 * $height / 0.432) * 0.432}]
 
 # core inset 2.16 um from the die, so rows (0.27), sites (0.054) and M4 tracks (0.048) meet at every core edge
 set margin 2.16
-proc notched_core_area {width height} {
-  global margin
-  set notch_x [expr {round(0.6 * $width / 0.432) * 0.432}]
-  set notch_y [expr {round(0.55 * $height / 0.54) * 0.54}]
-  set full [expr {($width - 2 * $margin) * ($height - 2 * $margin)}]
-  return [list $notch_x $notch_y [expr {$full - ($width - $notch_x) * ($height - $notch_y)}]]
-}
-if {[info exists ::env(DIE_HEIGHT)]} {
-  set height $::env(DIE_HEIGHT)
-} else {
-  set best ""
-  for {set steps 20} {$steps < 120} {incr steps} {
-    set trial_height [expr {$steps * 2.16}]
-    set trial_width [expr {round(1.6 * $trial_height / 0.432) * 0.432}]
-    set trial_area [lindex [notched_core_area $trial_width $trial_height] 2]
-    set miss [expr {abs(($cell_area + $macro_area) / $trial_area - $utilization)}]
-    if {$best eq "" || $miss < $best} {
-      set best $miss
-      set height $trial_height
-    }
-  }
-}
-set width [expr {round(1.6 * $height / 0.432) * 0.432}]
-lassign [notched_core_area $width $height] notch_x notch_y core_area
+set notch_x [expr {round(0.6 * $width / 0.432) * 0.432}]
+set notch_y [expr {round(0.55 * $height / 0.54) * 0.54}]
+set core_area [expr {($width - 2 * $margin) * ($height - 2 * $margin) - ($width - $notch_x) * ($height - $notch_y)}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, W %.3f H %.3f notch at (%.3f, %.3f), core %.1f um2, utilization %.1f%%" \
   $cell_area $macro_area $width $height $notch_x $notch_y $core_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 

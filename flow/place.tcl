@@ -13,6 +13,9 @@ remove_buffers
 
 # timing-driven global placement at the target period
 global_placement -timing_driven -routability_driven -density 0.62 -pad_left 1 -pad_right 1
+
+# scan chains by location, ahead of repair so that their long nets are buffered with the rest
+source flow/scan_stitch.tcl
 estimate_parasitics -placement
 
 # resizing: slew, capacitance and fanout first, then setup

@@ -175,7 +175,8 @@ foreach net [$block getNets] {
   }
 }
 
-# scan: every flop but the reset synchronizers' is a scan flop; chains once they are stitched
+# scan: every flop but the reset synchronizers' is a scan flop
+source flow/scan_domains.tcl
 set scan_flops {}
 set plain_flops {}
 foreach inst [$block getInsts] {
@@ -184,18 +185,142 @@ foreach inst [$block getInsts] {
   if {[regexp {^DFF} $master] && ![regexp {reset_sync} [$inst getName]]} { lappend plain_flops [$inst getName] }
 }
 if {[llength $plain_flops]} { fail "scan: [llength $plain_flops] flops without a scan twin, such as [lindex $plain_flops 0]" }
+
+# the port that drives a net, back through buffers
+proc driving_port {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} { return "" }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# the scan pins and ports reached from a net through buffers and inverters, each with its inversion
+proc scan_loads {net} {
+  set found {}
+  set pending [list [list $net 0]]
+  while {[llength $pending]} {
+    set pending [lassign $pending entry]
+    lassign $entry net inversion
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName] $inversion] }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDFH* $master] && $pin eq "SI"} {
+        lappend found [list flop $inst $inversion]
+      } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} { lappend pending [list $output [expr {$inversion ^ [string match INV* $master]}]] }
+      } elseif {[string match AND2* $master]} {
+        set other [[$inst findITerm [expr {$pin eq "A" ? "B" : "A"}]] getNet]
+        if {[driving_port $other] eq "scan_mode"} { lappend found [list gate $inst $inversion] }
+      }
+    }
+  }
+  return $found
+}
+
+# chains: each scan_in to its own scan_out, one domain each, balanced within it, and as recorded at stitching
 set stitched 0
 foreach inst $scan_flops {
   if {[[$inst findITerm SI] getNet] ne "NULL"} { incr stitched }
 }
 puts "scan: [llength $scan_flops] scan flops, $stitched with a connected scan input"
-if {$stitched} {
-  set chains 0
-  foreach bterm [$block getBTerms] {
-    if {[string match scan_in* [$bterm getName]] && [llength [[$bterm getNet] getITerms]]} { incr chains }
+set on_chain {}
+set chain_lengths {}
+set traced {}
+for {set index 0} {$stitched && [set port [$block findBTerm "scan_in\[$index\]"]] ne "NULL"} {incr index} {
+  set loads [scan_loads [$port getNet]]
+  set chain {}
+  set domains {}
+  set parity 0
+  set out ""
+  while {1} {
+    if {[llength $loads] != 1} {
+      fail "scan: chain $index splits or breaks after [llength $chain] flops ([llength $loads] scan loads)"
+      break
+    }
+    lassign [lindex $loads 0] kind target inversion
+    set parity [expr {$parity ^ $inversion}]
+    if {$kind eq "flop"} {
+      if {[dict exists $on_chain [$target getName]]} {
+        fail "scan: chain $index reaches [$target getName] a second time"
+        break
+      }
+      dict set on_chain [$target getName] $index
+      lappend chain [list $target $parity]
+      dict set domains [flop_domain $target] 1
+      set parity [expr {$parity ^ 1}]
+      set loads [scan_loads [[$target findITerm QN] getNet]]
+      continue
+    }
+    if {$kind eq "gate"} {
+      set loads [scan_loads [[$target findITerm Y] getNet]]
+      if {[llength $loads] == 1 && [lindex $loads 0 0] eq "port"} {
+        set out [lindex $loads 0 1]
+        set parity [expr {$parity ^ [lindex $loads 0 2]}]
+      }
+    } elseif {$kind eq "port"} {
+      fail "scan: chain $index reaches $target without the scan_mode gate"
+    }
+    break
   }
-  if {$chains != 16} { fail "scan: $chains chains, not 16" }
-  if {$stitched != [llength $scan_flops]} { fail "scan: [expr {[llength $scan_flops] - $stitched}] scan flops outside the chains" }
+  if {![llength $chain]} {
+    fail "scan: scan_in\[$index\] reaches no flop"
+    continue
+  }
+  if {$out ne "scan_out\[$index\]"} { fail "scan: chain $index ends on '$out', not scan_out\[$index\]" }
+  if {[dict size $domains] != 1} { fail "scan: chain $index mixes the domains [dict keys $domains]" }
+  set domain [lindex [dict keys $domains] 0]
+  dict lappend chain_lengths $domain [llength $chain]
+  set last [lindex $chain end 0]
+  if {[crossing_receiver $last]} { fail "scan: chain $index ends on [$last getName], which receives a crossing" }
+  dict set traced $index [list $domain $chain $parity]
+}
+if {$stitched} {
+  if {[dict size $traced] != 16} { fail "scan: [dict size $traced] chains, not 16" }
+  if {[dict size $on_chain] != [llength $scan_flops]} {
+    fail "scan: [expr {[llength $scan_flops] - [dict size $on_chain]}] scan flops outside the chains"
+  }
+  dict for {domain lengths} $chain_lengths {
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    set longest [tcl::mathfunc::max {*}$lengths]
+    if {$longest - $shortest > 1} { fail "scan: $domain chains from $shortest to $longest flops" }
+    puts "scan: $domain [llength $lengths] chains of $shortest to $longest flops"
+  }
+
+  # the order and inversions of the shift simulation's chain file
+  set recorded [file join [file dirname $::env(CHECK_DB)] scan_chains.txt]
+  if {![file exists $recorded]} {
+    fail "scan: no chain file $recorded"
+  } else {
+    set handle [open $recorded]
+    set mismatches 0
+    while {[gets $handle line] >= 0} {
+      if {[regexp {^chain (\d+) domain (\w+) length (\d+) inversion (\d)} $line -> index domain length inversion]} {
+        set position 0
+        if {![dict exists $traced $index]} continue
+        lassign [dict get $traced $index] traced_domain chain parity
+        if {$traced_domain ne $domain || [llength $chain] != $length || $parity != $inversion} {
+          fail "scan: chain $index traced as $traced_domain, [llength $chain] flops, inversion $parity; recorded $domain, $length, $inversion"
+        }
+      } elseif {[regexp {^(\d+) (\d) (\S+)$} $line -> position inversion name]} {
+        lassign [lindex $chain $position] inst parity
+        if {$inst eq "" || [$inst getName] ne $name || $parity != $inversion} { incr mismatches }
+      }
+    }
+    close $handle
+    if {$mismatches} { fail "scan: $mismatches flops differ from the chain file in place or inversion" }
+  }
 } else {
   puts "scan: chains not stitched yet"
 }

@@ -3,11 +3,12 @@ design = "design.json"
 
 [vars]
 stage = "final"
+build = "build/flow"
 
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/$stage.odb"
-gds = "build/flow/final.gds"
+synth = "$build/synth.v"
+odb = "$build/$stage.odb"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"
@@ -42,3 +43,91 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; functional mode holds scan_mode and scan_en low"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "obs_rst_n", "enc_rst_n", "cfg_rst_n"]
+to = ["u_core_reset_sync.release_chain", "u_obs_reset_sync.release_chain", "u_enc_reset_sync.release_chain", "u_cfg_reset_sync.release_chain"]
+modes = ["func"]
+reason = "each reset port is asserted asynchronously and released through the two flops of its own domain's reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.release_chain[1]", "u_obs_reset_sync.release_chain[1]", "u_enc_reset_sync.release_chain[1]", "u_cfg_reset_sync.release_chain[1]"]
+to = ["u_adapter.crossing_reset.u_sync_a_to_b.stage", "u_adapter.crossing_reset.u_sync_b_to_a.stage", "u_enc_fifo.u_xreset.u_sync_a_to_b.stage", "u_enc_fifo.u_xreset.u_sync_b_to_a.stage", "u_cfg_port.u_xreset.u_sync_a_to_b.stage", "u_cfg_port.u_xreset.u_sync_b_to_a.stage"]
+modes = ["func"]
+reason = "a domain's synchronized reset reaches the far end of each crossing that it shares through two flops there, so the far end stops before either end is cleared"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_adapter.crossing_reset.phase_a", "u_adapter.crossing_reset.phase_b", "u_adapter.crossing_reset.pending_a", "u_adapter.crossing_reset.pending_b",
+        "u_enc_fifo.u_xreset.phase_a", "u_enc_fifo.u_xreset.phase_b", "u_enc_fifo.u_xreset.pending_a", "u_enc_fifo.u_xreset.pending_b",
+        "u_cfg_port.u_xreset.phase_a", "u_cfg_port.u_xreset.phase_b", "u_cfg_port.u_xreset.pending_a", "u_cfg_port.u_xreset.pending_b"]
+reason = "crossing reset handshake: the phase is Gray coded, so one bit changes at a time, and pending is a level held until the far side has cleared"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_enc_fifo.u_sync_write.d"]
+to = ["u_enc_fifo.u_sync_write.stage"]
+gated_by = ["u_enc_fifo.u_xreset.phase_b"]
+reason = "FIFO write pointer in Gray code; cleared with the core end of the crossing"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_enc_fifo.read_gray", "u_enc_fifo.read_bin[4]"]
+to = ["u_enc_fifo.u_sync_read.stage"]
+gated_by = ["u_enc_fifo.u_xreset.phase_a"]
+reason = "FIFO read pointer in Gray code; its top bit equals the binary count's, so synthesis keeps one register for both"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.request"]
+to = ["u_cfg_port.u_sync_request.stage"]
+gated_by = ["u_cfg_port.u_xreset.phase_b"]
+reason = "register port request, a level of the four-phase handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.answer"]
+to = ["u_cfg_port.u_sync_answer.stage"]
+gated_by = ["u_cfg_port.u_xreset.phase_a"]
+reason = "register port answer, a level of the four-phase handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_adapter.control.trigger_toggle"]
+to = ["u_adapter.observation.trigger_synchronizer.stage"]
+gated_by = ["u_obs_reset_sync.release_chain", "u_adapter.crossing_reset.phase_b"]
+reason = "capture trigger, a toggle"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_adapter.observation.done_toggle"]
+to = ["u_adapter.done_synchronizer.stage"]
+gated_by = ["u_core_reset_sync.release_chain", "u_adapter.crossing_reset.phase_a"]
+reason = "observation capture done, a toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_enc_fifo.entry"]
+reason = "FIFO words, written at least two enc cycles before the synchronized write pointer shows them to the core side and not rewritten until the read pointer has passed them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.bus_we", "u_cfg_port.bus_addr", "u_cfg_port.bus_wdata"]
+reason = "request fields, held from the start of a request until its answer, and taken on the core side after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.read_hold"]
+reason = "read data, loaded in the cycle that raises the answer and held until the next access completes, and taken on the cfg side after the synchronized answer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_adapter.control.delay_held"]
+reason = "observation delay, loaded when a run starts, before its trigger toggles, and held until the next start, and taken on the obs side after the synchronized trigger"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_adapter.observation.done_error"]
+reason = "gap error, written with the done toggle and held until the next one, and taken on the core side after the synchronized done"
