@@ -1,10 +1,11 @@
 TOP := holtite_dpd
+FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build/flow
 NUM_THREADS ?= 4
 OPENROAD := openroad -no_init -exit -threads $(NUM_THREADS)
 EARLY_OUT ?= build/signoff/$(TOP).flow-early
 
-export TOP BUILD NUM_THREADS
+export TOP BUILD NUM_THREADS FLOW_HOME
 export TMPDIR := /tmp
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)

@@ -1,0 +1,87 @@
+Runs
+====
+
+Every run below is ``make ci-place`` or its synthesis step on the commit given, at 4 threads.
+Two early runs were made on a working tree whose RTL was committed a few minutes later, and are marked so.
+Clocks are ideal in all of them, so hold is not judged, and no run has reached global routing yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS at SS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - cell area (um2)
+     - record
+   * - first synthesis, TAPS 8
+     - c3890fa
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 79,896
+     - 9,997
+     - ``synthesis-taps.rst``
+   * - first placement, TAPS 8
+     - c3890fa
+     - placement
+     - -3.3
+     - -6.8
+     - not run
+     - not run
+     - not run
+     - 62,793
+     - 9,275 (synthesis, with scan)
+     - ``synthesis-taps.rst``
+   * - TAPS 6, retimed transmit path
+     - working tree ahead of cff4274
+     - placement
+     - +7.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - 56,407
+     - 8,543
+     -
+   * - trimmed LMS
+     - working tree ahead of 6148366
+     - placement
+     - +9.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - 56,112
+     - about 8,530
+     -
+   * - platform delay script for ABC, outline 221.18 x 138.24
+     - trial on e77113c
+     - placement
+     - +121.0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 62,258
+     - 9,314
+     - ``synthesis-speed-script.rst``
+   * - scan chains, locked outline
+     - ad6243a
+     - placement
+     - +3.1
+     - 0
+     - not run
+     - not run
+     - not run
+     - 56,192
+     - 8,524
+     - ``place.rst``
