@@ -36,6 +36,9 @@ Every other group has more than 400 ps: the crossings from the FIFO entries into
    * - floorplan and scan check
      - pass
 
+The floorplan and scan check (``scripts/check_floorplan.tcl``) was seen to fail on two bad inputs: a copy of the database with ``capture_a`` moved up 12 nm (``FAIL macro u_adapter.capture_a.macro: 138 pins off the M4 tracks``), and one with the scan inputs of flop 10 of chains 0 and 12 swapped (nine failures, among them ``chain 12 mixes the domains enc core``).
+A trial with the placement regions enabled (``FLOW_REGIONS=1``), once with routability-driven placement off and once with regions sized for cells at 40% density, stopped both times with GPL-0302 (target density 0.62 too low for the free area) and GPL-0305 (divergence).
+
 Not run: clock trees, hold at either corner, global and detailed routing, IR drop.
 The placement regions for the lanes and the observation logic are built only with ``FLOW_REGIONS=1``, because this OpenROAD's global placer stops on them (GPL-0302, then GPL-0305), so the lanes are placed around their macros without fences.
 The picture is ``runs/place.png``.
