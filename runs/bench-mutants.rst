@@ -1,0 +1,40 @@
+Bench and mutants
+=================
+
+``signoff run signoff/holtite_dpd.toml --only lock,design,bench,mutants`` on commit 0224e9c passed lock, design, bench (19 of 19 items, 12 runs, 4.4 s of simulation) and mutants.
+The first draw caught 26 of 30 mutants over all modules and 15 of 20 in control logic.
+Two survivors then got directed checks: an LMS issue that ABORT did not stop (caught by requiring the master to equal an ordered prefix of the model's writes after an abort during the LMS), and the framer's flush flag (caught by a sweep of enc resets across the last word before a unique word).
+The draw then gave 26 of 30 and 17 of 20, so both bars are met.
+The mutant check took 316 to 383 s in three runs.
+
+These survivors have no test that reaches them from the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - place
+     - reason
+   * - 2
+     - ``adapter_control.sv``, ``align_done`` in the master-dirty logic
+     - ``align_done`` pulses only in the alignment state, and an abort clears the aligner, so no port sequence reaches the difference
+   * - 4
+     - ``aligner.sv``, reset value of ``holding``
+     - it matters only if the observation sign load pauses, and that load is contiguous
+   * - 16
+     - ``hd_xreset`` stop output in ``cfg_port``
+     - the core side reopens before the cfg side can start a request, so the phase term is redundant there
+   * - 19
+     - ``hd_reset_sync`` in scan mode
+     - visible only with ``scan_clk`` running, which no bench run toggles; the scan shift simulation is not written yet
+   * - 92
+     - ``hd_sync`` of the FIFO write pointer ignoring the clear in its first stage
+     - the pointer is cleared before the crossing lets the core side leave its clearing phase
+   * - 102
+     - ``regs.sv``, bus address and data capture
+     - address, write flag and data are stable long before the request, so the result is the same
+   * - 109
+     - ``regs.sv``, TX_LATENCY update one cycle late
+     - only a read landing in exactly that cycle after the first frame following a reset could see it
+
+Known weaknesses of the bench: a W1C write to STATUS in the same cycle as the event that sets a sticky bit is not tested from the ports, FIFO resets are swept over occupancy 0, 1, 15 and 16 and over 16 core-cycle offsets after a word but not aligned to every pointer-bit change, and scan mode is not simulated.
