@@ -32,9 +32,32 @@ foreach file $cell_files { read_liberty -lib -ignore_miss_func $file }
 read_slang --keep-hierarchy --top $::env(TOP) {*}$::env(RTL_FILES)
 hierarchy -check -top $::env(TOP)
 
+# valid[1] of the LMS issue pipeline holds the same bit as capture_read and obs_read. Merged away, it
+# leaves a gap in the valid vector that the RTL equivalence check cannot pair, so it is kept apart from
+# them at the cost of one flip-flop.
+setattr -set keep 1 {lms_update*/w:valid} {lms_update*/w:capture_read} {%u} {%ci1:+$dff[Q]} {t:$dff} {%i}
+
+# synth's coarse steps, with memory_share kept from joining the words of a register array that are
+# written together into wider words, since that renumbers the flip-flops against the RTL
+yosys proc
+check
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff
+fsm
+opt
+wreduce
+peepopt
+opt_clean
+alumacc
+share
+opt
+memory -nomap -nowiden
+opt_clean
+
 # the units of the plan keep their own module, and wrappers and small blocks are flattened into them,
 # so that no chain of feed-through buffers is left at the boundaries
-synth -top $::env(TOP) -run begin:fine
 foreach unit {framer resampler dpd_lane enc_fifo cfg_port regs input_capture obs_capture aligner lms_update
               copy_engine adapter_control} {
   setattr -mod -set keep_hierarchy 1 "${unit}\$*"
