@@ -58,7 +58,7 @@ The last column names the bench run (``+test=NAME``) or flow step that covers ea
    * - R9
      - The M8 supply straps are horizontal like the M6 straps, so they never meet.
      - high
-     - Sparse vertical M7 straps join M6 to M8.
+     - Vertical M7 straps join M6 to M8.
      - supply connectivity in ``make check-floorplan``; the sign-off grid check has not run yet
    * - R10
      - An offset planned at -30 ps and built at -54 ps at the slow corner is about -30 ps at the fast corner, and misses the slow corner by 9 ps.

@@ -42,11 +42,14 @@ Pins lie on the routing tracks of their layer.
 Supply
 ------
 
-``VDD`` and ``VSS`` are horizontal M8 straps, 1.6 um wide at a pitch of 21.6 um, which are the block's supply pins.
-Vertical M7 straps at a pitch of 21.6 um join them to the M6 and M5 mesh, because M6 and M8 are both horizontal.
-The top is expected to feed the M8 straps from its own vertical M9 straps, at a pitch of 43.2 um.
-Static IR drop is judged with one feed point wherever such a top strap crosses a block strap of the same net, at x = 21.6, 64.8 and 108.0 um on every strap and also at 151.2 and 194.4 um on the three pairs below the notch (24 points for ``VDD`` and 24 for ``VSS``, listed in the sign-off configuration).
+``VDD`` and ``VSS`` are horizontal M8 straps, 1.6 um wide at a pitch of 10.8 um, which are the block's supply pins.
+Vertical M7 straps at a pitch of 5.4 um join them to the M6 mesh (2.7 um) and the M5 mesh, because M6 and M8 are both horizontal.
+The top is expected to feed the M8 straps from its own vertical M9 straps, at a pitch of 43.2 um and at x = 21.6 + 43.2 k um in the block's coordinates.
+Static IR drop is judged with one feed point wherever such a top strap crosses a block strap of the same net, at x = 21.6, 64.8 and 108.0 um on every strap and also at 151.2 and 194.4 um on the six pairs below the notch (48 points for ``VDD`` and 48 for ``VSS``, listed in the sign-off configuration).
+Each feed point stands for the via array where the two straps cross, with the top's M9 taken as ideal.
+The block's own drop is designed to stay under 2% of the supply, so that about 1% of the 3% limit is left for the top's M9 straps and bumps.
 A top with fewer or narrower M9 straps than this must be analysed again, since the drop grows with the distance between feed points.
+Fed on every other M8 pair only (24 points a net), the block's drop rises to about 2.6%.
 
 Clocks and timing
 -----------------

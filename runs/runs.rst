@@ -118,3 +118,14 @@ Clocks are ideal up to placement, so hold is not judged there. The rows from the
      - 62,237
      - 9,286
      - ``full-run.rst``
+   * - power grid with dense M6, M7 and M8 straps
+     - trial on 7dc18ec
+     - placement
+     - +1.7
+     - 0
+     - not run
+     - 0 (global route of the placement)
+     - not run
+     - 56,098
+     - 8,646
+     - ``power-grid.rst``

@@ -12,8 +12,8 @@ gds = "$build/final.gds"
 
 # feed points where the transceiver top's vertical M9 straps, at a pitch of 43.2 um, cross the block's M8 straps
 [power]
-sources.VDD = [["M8", 21.6, 116.16], ["M8", 64.8, 116.16], ["M8", 108.0, 116.16], ["M8", 21.6, 94.56], ["M8", 64.8, 94.56], ["M8", 108.0, 94.56], ["M8", 21.6, 72.96], ["M8", 64.8, 72.96], ["M8", 108.0, 72.96], ["M8", 21.6, 51.36], ["M8", 64.8, 51.36], ["M8", 108.0, 51.36], ["M8", 151.2, 51.36], ["M8", 194.4, 51.36], ["M8", 21.6, 29.76], ["M8", 64.8, 29.76], ["M8", 108.0, 29.76], ["M8", 151.2, 29.76], ["M8", 194.4, 29.76], ["M8", 21.6, 8.16], ["M8", 64.8, 8.16], ["M8", 108.0, 8.16], ["M8", 151.2, 8.16], ["M8", 194.4, 8.16]]
-sources.VSS = [["M8", 21.6, 114.16], ["M8", 64.8, 114.16], ["M8", 108.0, 114.16], ["M8", 21.6, 92.56], ["M8", 64.8, 92.56], ["M8", 108.0, 92.56], ["M8", 21.6, 70.96], ["M8", 64.8, 70.96], ["M8", 108.0, 70.96], ["M8", 21.6, 49.36], ["M8", 64.8, 49.36], ["M8", 108.0, 49.36], ["M8", 151.2, 49.36], ["M8", 194.4, 49.36], ["M8", 21.6, 27.76], ["M8", 64.8, 27.76], ["M8", 108.0, 27.76], ["M8", 151.2, 27.76], ["M8", 194.4, 27.76], ["M8", 21.6, 6.16], ["M8", 64.8, 6.16], ["M8", 108.0, 6.16], ["M8", 151.2, 6.16], ["M8", 194.4, 6.16]]
+sources.VDD = [["M8", 21.6, 126.96], ["M8", 64.8, 126.96], ["M8", 108.0, 126.96], ["M8", 21.6, 116.16], ["M8", 64.8, 116.16], ["M8", 108.0, 116.16], ["M8", 21.6, 105.36], ["M8", 64.8, 105.36], ["M8", 108.0, 105.36], ["M8", 21.6, 94.56], ["M8", 64.8, 94.56], ["M8", 108.0, 94.56], ["M8", 21.6, 83.76], ["M8", 64.8, 83.76], ["M8", 108.0, 83.76], ["M8", 21.6, 72.96], ["M8", 64.8, 72.96], ["M8", 108.0, 72.96], ["M8", 21.6, 62.16], ["M8", 64.8, 62.16], ["M8", 108.0, 62.16], ["M8", 151.2, 62.16], ["M8", 194.4, 62.16], ["M8", 21.6, 51.36], ["M8", 64.8, 51.36], ["M8", 108.0, 51.36], ["M8", 151.2, 51.36], ["M8", 194.4, 51.36], ["M8", 21.6, 40.56], ["M8", 64.8, 40.56], ["M8", 108.0, 40.56], ["M8", 151.2, 40.56], ["M8", 194.4, 40.56], ["M8", 21.6, 29.76], ["M8", 64.8, 29.76], ["M8", 108.0, 29.76], ["M8", 151.2, 29.76], ["M8", 194.4, 29.76], ["M8", 21.6, 18.96], ["M8", 64.8, 18.96], ["M8", 108.0, 18.96], ["M8", 151.2, 18.96], ["M8", 194.4, 18.96], ["M8", 21.6, 8.16], ["M8", 64.8, 8.16], ["M8", 108.0, 8.16], ["M8", 151.2, 8.16], ["M8", 194.4, 8.16]]
+sources.VSS = [["M8", 21.6, 124.96], ["M8", 64.8, 124.96], ["M8", 108.0, 124.96], ["M8", 21.6, 114.16], ["M8", 64.8, 114.16], ["M8", 108.0, 114.16], ["M8", 21.6, 103.36], ["M8", 64.8, 103.36], ["M8", 108.0, 103.36], ["M8", 21.6, 92.56], ["M8", 64.8, 92.56], ["M8", 108.0, 92.56], ["M8", 21.6, 81.76], ["M8", 64.8, 81.76], ["M8", 108.0, 81.76], ["M8", 21.6, 70.96], ["M8", 64.8, 70.96], ["M8", 108.0, 70.96], ["M8", 21.6, 60.16], ["M8", 64.8, 60.16], ["M8", 108.0, 60.16], ["M8", 151.2, 60.16], ["M8", 194.4, 60.16], ["M8", 21.6, 49.36], ["M8", 64.8, 49.36], ["M8", 108.0, 49.36], ["M8", 151.2, 49.36], ["M8", 194.4, 49.36], ["M8", 21.6, 38.56], ["M8", 64.8, 38.56], ["M8", 108.0, 38.56], ["M8", 151.2, 38.56], ["M8", 194.4, 38.56], ["M8", 21.6, 27.76], ["M8", 64.8, 27.76], ["M8", 108.0, 27.76], ["M8", 151.2, 27.76], ["M8", 194.4, 27.76], ["M8", 21.6, 16.96], ["M8", 64.8, 16.96], ["M8", 108.0, 16.96], ["M8", 151.2, 16.96], ["M8", 194.4, 16.96], ["M8", 21.6, 6.16], ["M8", 64.8, 6.16], ["M8", 108.0, 6.16], ["M8", 151.2, 6.16], ["M8", 194.4, 6.16]]
 
 [[mode]]
 name = "func"
