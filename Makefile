@@ -13,9 +13,9 @@ export RTL_FILES
 
 SYNTH_INPUTS := $(RTL_FILES) flow/synth.tcl
 FLOORPLAN_INPUTS := flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/macros.tcl flow/regions.tcl flow/pins.tcl flow/pdn.tcl
-PLACE_INPUTS := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/scan_domains.tcl flow/report.tcl constraints/holtite_dpd.sdc constraints/func.sdc
+PLACE_INPUTS := flow/setup.tcl flow/place.tcl flow/shift.tcl flow/scan_stitch.tcl flow/scan_domains.tcl flow/report.tcl constraints/holtite_dpd.sdc constraints/func.sdc constraints/shift.sdc
 CTS_TREE_INPUTS := flow/setup.tcl flow/cts.tcl flow/skew.tcl constraints/holtite_dpd.sdc constraints/func.sdc constraints/skew_schedule.tsv
-CTS_INPUTS := flow/setup.tcl flow/cts_schedule.tcl flow/skew.tcl flow/report.tcl flow/report_clock.tcl constraints/holtite_dpd.sdc constraints/func.sdc constraints/skew_schedule.tsv
+CTS_INPUTS := flow/setup.tcl flow/cts_schedule.tcl flow/shift.tcl flow/skew.tcl flow/report.tcl flow/report_clock.tcl constraints/holtite_dpd.sdc constraints/func.sdc constraints/shift.sdc constraints/skew_schedule.tsv
 GLOBAL_ROUTE_INPUTS := flow/setup.tcl flow/route.tcl flow/report.tcl constraints/holtite_dpd.sdc constraints/func.sdc
 ROUTE_INPUTS := flow/setup.tcl flow/detail_route.tcl
 FINAL_INPUTS := flow/setup.tcl flow/final.tcl flow/report.tcl flow/stream.py constraints/holtite_dpd.sdc constraints/func.sdc
@@ -58,8 +58,9 @@ $(BUILD)/floorplan.odb: $(BUILD)/floorplan.hash $(BUILD)/synth.v
 	@grep -E '^(scan|floorplan|region):' $(BUILD)/floorplan.log
 
 $(BUILD)/place.odb: $(BUILD)/place.hash $(BUILD)/floorplan.odb
-	$(OPENROAD) flow/place.tcl > $(BUILD)/place.log 2>&1 || (tail -20 $(BUILD)/place.log; exit 1)
-	@grep -E '^(scan|place):' $(BUILD)/place.log
+	$(OPENROAD) flow/place.tcl > $(BUILD)/place.log 2>&1 || (tail -20 $(BUILD)/place.log; rm -f $@; exit 1)
+	FLOW_STAGE=place $(OPENROAD) flow/shift.tcl > $(BUILD)/place_shift.log 2>&1 || (tail -20 $(BUILD)/place_shift.log; rm -f $@; exit 1)
+	@grep -hE '^(scan|place):' $(BUILD)/place.log $(BUILD)/place_shift.log
 
 cts: $(BUILD)/cts.odb
 global-route: $(BUILD)/global_route.odb
@@ -72,8 +73,9 @@ $(BUILD)/cts_tree.odb: $(BUILD)/cts_tree.hash $(BUILD)/place.odb
 	@grep -E '^cts:' $(BUILD)/cts_tree.log
 
 $(BUILD)/cts.odb: $(BUILD)/cts.hash $(BUILD)/cts_tree.odb
-	$(OPENROAD) flow/cts_schedule.tcl > $(BUILD)/cts.log 2>&1 || (tail -20 $(BUILD)/cts.log; exit 1)
-	@grep -E '^cts:' $(BUILD)/cts.log
+	$(OPENROAD) flow/cts_schedule.tcl > $(BUILD)/cts.log 2>&1 || (tail -20 $(BUILD)/cts.log; rm -f $@; exit 1)
+	FLOW_STAGE=cts $(OPENROAD) flow/shift.tcl > $(BUILD)/cts_shift.log 2>&1 || (tail -20 $(BUILD)/cts_shift.log; rm -f $@; exit 1)
+	@grep -hE '^cts:' $(BUILD)/cts.log $(BUILD)/cts_shift.log
 
 $(BUILD)/global_route.odb: $(BUILD)/global_route.hash $(BUILD)/cts.odb
 	$(OPENROAD) flow/route.tcl > $(BUILD)/global_route.log 2>&1 || (tail -20 $(BUILD)/global_route.log; exit 1)

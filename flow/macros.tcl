@@ -21,6 +21,9 @@ proc place_on_track {inst x y orientation} {
 
 set lut_width 14.63
 set lut_height 6.0
+# a lane's two LUT macros stand 10 M4 tracks apart, since the lowest pin of the upper macro would otherwise
+# break M4 spacing to the top obstruction of the lower one
+set lut_gap 0.48
 set capture_width 16.72
 set master_width 8.36
 set master_height 28.0
@@ -32,20 +35,20 @@ set lane_split [expr {$face_x + ($east - $face_x) / 2}]
 set lane_macros {0 {} 1 {} 2 {} 3 {}}
 foreach inst [macros_of fakeram7_64x28] { dict lappend lane_macros [lane_of $inst] $inst }
 foreach lane {0 1} right [list $east $lane_split] {
-  set y [expr {$face_y - 14.0 - 2 * $lut_height}]
+  set y [expr {$face_y - 14.0 - 2 * $lut_height - $lut_gap}]
   foreach inst [dict get $lane_macros $lane] {
     place_on_track $inst [expr {$right - $lut_width}] $y R0
-    set y [expr {$y + $lut_height}]
+    set y [expr {$y + $lut_height + $lut_gap}]
   }
 }
 
 # lanes 2 and 3 beside the west face, pins facing east; lane 3 flush with the north edge
 set lane_x [expr {$face_x - 42.0 - $lut_width}]
 foreach lane {2 3} top [list [expr {$face_y + ($north - $face_y) * 0.25 + $lut_height}] $north] {
-  set y [expr {$top - 2 * $lut_height}]
+  set y [expr {$top - 2 * $lut_height - $lut_gap}]
   foreach inst [dict get $lane_macros $lane] {
     place_on_track $inst $lane_x $y MY
-    set y [expr {$y + $lut_height}]
+    set y [expr {$y + $lut_height + $lut_gap}]
   }
 }
 

@@ -63,9 +63,11 @@ proc set_flow_rc {} {
   set_wire_rc -clock -layer M5
 }
 
-# worst slack of one corner, in ps
+# worst slack of one corner over every path group, in ps
 proc worst_slack_at {side corner} {
   set paths [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1]
   if {[llength $paths] == 0} { return "none" }
-  return [format %.1f [get_property [lindex $paths 0] slack]]
+  set worst [get_property [lindex $paths 0] slack]
+  foreach path $paths { set worst [expr {min($worst, [get_property $path slack])}] }
+  return [format %.1f $worst]
 }
