@@ -54,9 +54,7 @@ source flow/macros.tcl
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x 2 -halo_width_y 2
 
-# The global placer diverges on these regions in this OpenROAD (GPL-0302 then GPL-0305, with a negative
-# density in every region), so they are built only on request until that is resolved.
-if {[info exists ::env(FLOW_REGIONS)] && $::env(FLOW_REGIONS)} { source flow/regions.tcl }
+source flow/regions.tcl
 source flow/pins.tcl
 source flow/pdn.tcl
 

@@ -18,8 +18,22 @@ foreach tie_pin {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
 remove_buffers
 buffer_ports -inputs -outputs
 
+# The notch's placement blockage goes for global placement and comes back after it. The placer charges every
+# blockage to every region, so the notch alone leaves each lane region a negative free area (GPL-0302, then
+# GPL-0305). The notch has no rows, which keeps cells out of it without the blockage.
+set notch_blockages {}
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {![$blockage isSystemReserved]} continue
+  set box [$blockage getBBox]
+  lappend notch_blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  $blockage setIsSystemReserved 0
+  odb::dbBlockage_destroy $blockage
+}
+
 # timing-driven global placement at the target period
 global_placement -timing_driven -routability_driven -density 0.62 -pad_left 1 -pad_right 1
+
+foreach box $notch_blockages { [odb::dbBlockage_create [ord::get_db_block] {*}$box] setIsSystemReserved 1 }
 
 # scan chains by location, ahead of repair so that their long nets are buffered with the rest
 source flow/scan_stitch.tcl
@@ -65,6 +79,11 @@ estimate_parasitics -placement
 # resizing: slew, capacitance and fanout first, then setup
 repair_design
 repair_timing -setup -setup_margin 0
+
+# The groups go ahead of legalization, and the boxes stay as a record. The detailed placer keeps every
+# non-member out of a region whatever its type, and it falls back to brick placement of a whole group when one
+# member finds no site. Without the groups each cell moves only a short way from where global placement put it.
+foreach group [[ord::get_db_block] getGroups] { odb::dbGroup_destroy $group }
 
 detailed_placement
 optimize_mirroring

@@ -115,6 +115,38 @@ foreach inst [$block getInsts] {
 if {$intruders} { fail "keep-out: $intruders cells inside a macro halo" }
 if {$outside} { fail "keep-out: $outside cells in the notch" }
 
+# Regions: every cell of a lane or of the observation logic within 5 um of its box. Global placement keeps
+# them inside, and legalization moves a few across the edge. Buffers that repair adds on nets leaving the box
+# may stand anywhere.
+foreach region [$block getRegions] {
+  set property [odb::dbStringProperty_find $region members]
+  if {$property eq "NULL"} {
+    fail "region [$region getName]: no member pattern"
+    continue
+  }
+  set pattern [$property getValue]
+  set box [lindex [$region getBoundaries] 0]
+  set x0 [expr {[um [$box xMin]] - 5.0}]
+  set y0 [expr {[um [$box yMin]] - 5.0}]
+  set x1 [expr {[um [$box xMax]] + 5.0}]
+  set y1 [expr {[um [$box yMax]] + 5.0}]
+  set members 0
+  set strays {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [$inst getMaster]
+    if {![regexp $pattern $name] || [$master isBlock] || [regexp {^(TAPCELL|ICG)} [$master getName]] ||
+        [regexp {_clock_mux\.} $name] || [regexp {/(place|rebuffer|split|wire)[0-9]+$} $name]} continue
+    incr members
+    set cell [$inst getBBox]
+    if {[um [$cell xMin]] < $x0 || [um [$cell xMax]] > $x1 || [um [$cell yMin]] < $y0 || [um [$cell yMax]] > $y1} {
+      lappend strays $name
+    }
+  }
+  if {[llength $strays]} { fail "region [$region getName]: [llength $strays] of $members cells away from it, such as [lindex $strays 0]" }
+  puts "region [$region getName]: $members cells checked"
+}
+
 # pins by side
 proc side_of {box} {
   global width height notch_x notch_y

@@ -24,6 +24,7 @@ top = layout.create_cell("picture")
 layers = {name: layout.layer(index + 1, 0) for index, (name, _, _) in enumerate(units)}
 macro_layer = layout.layer(100, 0)
 outline_layer = layout.layer(101, 0)
+region_layer = layout.layer(102, 0)
 
 with open(os.environ["PICTURE_BOXES"]) as boxes:
     for line in boxes:
@@ -36,6 +37,9 @@ with open(os.environ["PICTURE_BOXES"]) as boxes:
         box = db.DBox(*[float(word) for word in words[2:6]])
         if words[0] == "macro":
             top.shapes(macro_layer).insert(box)
+            continue
+        if words[0] == "region":
+            top.shapes(region_layer).insert(box)
             continue
         unit = next(name for name, pattern, _ in units if re.search(pattern, words[1]))
         top.shapes(layers[unit]).insert(box)
@@ -56,7 +60,7 @@ for name, _, colour in units:
     node.dither_pattern = 0
     node.width = 0
     view.insert_layer(view.end_layers(), node)
-for source, colour, pattern in (("100/0@1", 0x000000, 1), ("101/0@1", 0x000000, 1)):
+for source, colour, pattern in (("100/0@1", 0x000000, 1), ("101/0@1", 0x000000, 1), ("102/0@1", 0x000000, 1)):
     node = lay.LayerPropertiesNode()
     node.source = source
     node.fill_color = colour

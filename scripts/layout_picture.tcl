@@ -13,6 +13,15 @@ for {set index 0} {$index < [$corners size]} {incr index} {
 }
 puts $out "die $points"
 
+# placement regions as outlines
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    puts $out [format "region %s %.3f %.3f %.3f %.3f" [$region getName] \
+      [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  }
+}
+
 # one line an instance: kind, name, box in um
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
