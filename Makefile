@@ -4,6 +4,7 @@ BUILD ?= build/flow
 NUM_THREADS ?= 4
 OPENROAD := openroad -no_init -exit -threads $(NUM_THREADS)
 EARLY_OUT ?= build/signoff/$(TOP).flow-early
+VIEWS ?= $(BUILD)/views
 
 export TOP BUILD NUM_THREADS FLOW_HOME
 export TMPDIR := /tmp
@@ -18,9 +19,11 @@ CTS_TREE_INPUTS := flow/setup.tcl flow/cts.tcl flow/skew.tcl constraints/holtite
 CTS_INPUTS := flow/setup.tcl flow/cts_schedule.tcl flow/shift.tcl flow/skew.tcl flow/report.tcl flow/report_clock.tcl constraints/holtite_dpd.sdc constraints/func.sdc constraints/shift.sdc constraints/skew_schedule.tsv
 GLOBAL_ROUTE_INPUTS := flow/setup.tcl flow/route.tcl flow/report.tcl constraints/holtite_dpd.sdc constraints/func.sdc
 ROUTE_INPUTS := flow/setup.tcl flow/detail_route.tcl
+ECO_INPUTS := flow/setup.tcl flow/eco.tcl flow/skew.tcl constraints/holtite_dpd.sdc constraints/func.sdc constraints/skew_schedule.tsv
 FINAL_INPUTS := flow/setup.tcl flow/final.tcl flow/report.tcl flow/stream.py constraints/holtite_dpd.sdc constraints/func.sdc
+VIEWS_INPUTS := flow/setup.tcl flow/views.tcl flow/views_sdc.tcl flow/views_lef.tcl flow/views_check.tcl scripts/clock_check.tcl constraints/holtite_dpd.sdc constraints/func.sdc constraints/shift.sdc constraints/skew_schedule.tsv
 
-.PHONY: own-checks formal ci model-test function synth floorplan place ci-place early check-floorplan picture final-picture cts global-route route final gds signoff clean-flow FORCE
+.PHONY: own-checks formal ci model-test function synth floorplan place ci-place early check-floorplan picture final-picture cts global-route route eco final gds views signoff clean-flow FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -47,8 +50,12 @@ $(BUILD)/global_route.hash: $(BUILD)/cts.hash FORCE
 	$(call stamp,$(BUILD)/cts.hash $(GLOBAL_ROUTE_INPUTS))
 $(BUILD)/route.hash: $(BUILD)/global_route.hash FORCE
 	$(call stamp,$(BUILD)/global_route.hash $(ROUTE_INPUTS))
-$(BUILD)/final.hash: $(BUILD)/route.hash FORCE
-	$(call stamp,$(BUILD)/route.hash $(FINAL_INPUTS))
+$(BUILD)/eco.hash: $(BUILD)/route.hash FORCE
+	$(call stamp,$(BUILD)/route.hash $(ECO_INPUTS))
+$(BUILD)/final.hash: $(BUILD)/eco.hash FORCE
+	$(call stamp,$(BUILD)/eco.hash $(FINAL_INPUTS))
+$(BUILD)/views.hash: $(BUILD)/final.hash FORCE
+	$(call stamp,$(BUILD)/final.hash $(VIEWS_INPUTS))
 
 $(BUILD)/synth.v: $(BUILD)/synth.hash
 	yosys -q -c flow/synth.tcl -l $(BUILD)/synth.log > /dev/null
@@ -65,6 +72,7 @@ $(BUILD)/place.odb: $(BUILD)/place.hash $(BUILD)/floorplan.odb
 cts: $(BUILD)/cts.odb
 global-route: $(BUILD)/global_route.odb
 route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -85,13 +93,53 @@ $(BUILD)/route.odb: $(BUILD)/route.hash $(BUILD)/global_route.odb
 	$(OPENROAD) flow/detail_route.tcl > $(BUILD)/route.log 2>&1 || (tail -20 $(BUILD)/route.log; exit 1)
 	@grep -E 'DRT-0199|Number of violations' $(BUILD)/route.log | tail -2
 
-$(BUILD)/final.odb: $(BUILD)/final.hash $(BUILD)/route.odb
+# skew schedule tuned on the routed wires, hold repaired, then routed again
+$(BUILD)/eco.odb: $(BUILD)/eco.hash $(BUILD)/route.odb
+	$(OPENROAD) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || (tail -20 $(BUILD)/eco.log; exit 1)
+	@grep -E '^eco: (before|after|worst|wrote|[0-9])' $(BUILD)/eco.log
+
+$(BUILD)/final.odb: $(BUILD)/final.hash $(BUILD)/eco.odb
 	$(OPENROAD) flow/final.tcl > $(BUILD)/final.log 2>&1 || (tail -20 $(BUILD)/final.log; exit 1)
 	@grep -E '^final:' $(BUILD)/final.log
 
 $(BUILD)/final.gds: $(BUILD)/final.odb flow/stream.py
 	klayout -zz -r flow/stream.py > $(BUILD)/stream.log 2>&1 || (tail -20 $(BUILD)/stream.log; exit 1)
 	@grep -E '^stream:' $(BUILD)/stream.log
+
+# hand-off views, each read back after it is written
+# A missed offset of the skew schedule is reported with the views and does not stop the target.
+views: $(VIEWS)/views.done
+
+$(VIEWS)/views.done: $(BUILD)/views.hash $(BUILD)/final.odb
+	@rm -rf $(VIEWS) && mkdir -p $(VIEWS)/model $(VIEWS)/checks
+	sed '/^set_driving_cell/d' constraints/holtite_dpd.sdc > $(VIEWS)/model/holtite_dpd.sdc
+	sed 's|constraints/holtite_dpd.sdc|$(VIEWS)/model/holtite_dpd.sdc|' constraints/func.sdc > $(VIEWS)/model/func.sdc
+	@! grep -q set_driving_cell $(VIEWS)/model/holtite_dpd.sdc && grep -q '$(VIEWS)/model/holtite_dpd.sdc' $(VIEWS)/model/func.sdc
+	cp $(BUILD)/final.v $(VIEWS)/$(TOP).v
+	$(OPENROAD) flow/views_lef.tcl > $(VIEWS)/checks/lef.log 2>&1 || (tail -20 $(VIEWS)/checks/lef.log; exit 1)
+	@for corner in SS TT FF; do \
+	  VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(VIEWS)/checks/views_$$corner.log 2>&1 || { tail -20 $(VIEWS)/checks/views_$$corner.log; exit 1; }; \
+	  grep -E '^views:' $(VIEWS)/checks/views_$$corner.log; \
+	done
+	@for mode in func shift; do \
+	  for read_back in 0 1; do \
+	    VIEW_MODE=$$mode VIEW_READ_BACK=$$read_back $(OPENROAD) flow/views_sdc.tcl > $(VIEWS)/checks/sdc_$${mode}_$$read_back.log 2>&1 \
+	      || { tail -20 $(VIEWS)/checks/sdc_$${mode}_$$read_back.log; exit 1; }; \
+	    grep -E '^views:' $(VIEWS)/checks/sdc_$${mode}_$$read_back.log; \
+	  done; \
+	  diff $(VIEWS)/checks/sdc_$${mode}_source.txt $(VIEWS)/checks/sdc_$${mode}_written.txt > /dev/null \
+	    || { echo "views: $$mode constraints time differently once written"; exit 1; }; \
+	done
+	$(OPENROAD) flow/views_check.tcl > $(VIEWS)/checks/views_check.log 2>&1 || (grep -E '^(PASS|FAIL|Error)' $(VIEWS)/checks/views_check.log; exit 1)
+	@grep -E '^(PASS|FAIL|note|views_check)' $(VIEWS)/checks/views_check.log
+	@for corner in SS FF; do \
+	  CLOCK_CORNER=$$corner CLOCK_DB=$(BUILD)/final.odb CLOCK_SPEF=$(VIEWS)/$(TOP)_$$corner.spef \
+	    $(OPENROAD) scripts/clock_check.tcl > $(VIEWS)/checks/clock_check_$$corner.log 2>&1; \
+	  test $$? -le 1 || { tail -20 $(VIEWS)/checks/clock_check_$$corner.log; exit 1; }; \
+	  grep -v -E '$(CHECK_NOISE)' $(VIEWS)/checks/clock_check_$$corner.log > $(VIEWS)/skew_schedule_$$corner.txt; \
+	  grep -E '^clock_check' $(VIEWS)/skew_schedule_$$corner.txt; \
+	done
+	@touch $@
 
 check-floorplan: $(BUILD)/place.odb
 	CHECK_DB=$(BUILD)/place.odb $(OPENROAD) scripts/check_floorplan.tcl

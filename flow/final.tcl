@@ -3,7 +3,7 @@ set build $::env(BUILD)
 set reports $build/reports
 file mkdir $reports
 
-read_db $build/route.odb
+read_db $build/eco.odb
 
 write_db $build/final.odb
 write_def $build/final.def

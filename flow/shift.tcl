@@ -21,6 +21,29 @@ if {$stage eq "place"} {
   repair_design
 } else {
   repair_timing -hold -hold_margin 8 -max_buffer_percent 5
+
+  # The scan and reset inputs are timed from the mean scan arrival, which moved by up to 20 ps from this
+  # estimate to the routed wires, so their paths get 25 ps of hold margin from delay buffers behind the port buffer.
+  set port_margin 25.0
+  foreach port [get_ports {scan_in[*] *_rst_n}] {
+    set name [get_name $port]
+    for {set round 0} {$round < 4} {incr round} {
+      set worst ""
+      foreach corner [flow_corners] {
+        foreach path [find_timing_paths -path_delay min -from $port -scenes $corner -group_path_count 1] {
+          set slack [get_property $path slack]
+          if {$worst eq "" || $slack < $worst} { set worst $slack }
+        }
+      }
+      if {$worst eq "" || $worst >= $port_margin} break
+      set port_buffer [[[[ord::get_db_block] findBTerm $name] getNet] getITerms]
+      set inner [[[lindex $port_buffer 0] getInst] findITerm Y]
+      insert_buffer -net [[$inner getNet] getName] -buffer_cell BUFx2_ASAP7_75t_R \
+        -buffer_name "[regsub -all {[^A-Za-z0-9]} $name _]_hold_$round"
+      estimate_parasitics -placement
+      puts [format "%s: %s hold slack %.1f ps, delay buffer %d added" $stage $name $worst [expr {$round + 1}]]
+    }
+  }
 }
 detailed_placement
 check_placement -verbose

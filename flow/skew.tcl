@@ -82,3 +82,59 @@ proc unscheduled_mean {clock corner scheduled} {
   if {$count == 0} { error "clock $clock reaches no unscheduled register" }
   return [expr {$sum / $count}]
 }
+
+# Arrival in ps at every register and macro clock pin, {clock {pin {corner ps}}}, counted as the clock check counts
+# it: the active edge midway between early and late, at each loaded corner.
+proc clock_sink_arrivals {} {
+  set sinks {}
+  dict for {clock pins} [::clock_arrival::latencies {}] {
+    dict for {pin corners} $pins {
+      dict set sinks $clock $pin [dict map {corner time} $corners { expr {$time * 1e12} }]
+    }
+  }
+  foreach cell [sta::all_registers -cells] {
+    if {![[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
+    foreach pin [get_pins -of_objects $cell] {
+      if {[sta::pin_direction $pin] ne "input" || ![sta::is_clock $pin]} continue
+      dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+        dict set sinks $clock $pin [dict map {corner time} $corners { expr {$time * 1e12} }]
+      }
+    }
+  }
+  return $sinks
+}
+
+# schedule members as {pin {group clock planned}}, matched by name like the clock check
+proc schedule_members {schedule sinks} {
+  set members {}
+  foreach row $schedule {
+    set clock [dict get $row clock]
+    set names {}
+    foreach pin [dict keys [dict get $sinks $clock]] { dict set names [sta::get_full_name $pin] $pin }
+    foreach pattern [dict get $row pins] {
+      foreach name [lsearch -all -inline -glob [dict keys $names] $pattern] {
+        dict set members [dict get $names $name] [list [dict get $row group] $clock [dict get $row planned_ps]]
+      }
+    }
+  }
+  return $members
+}
+
+# mean arrival over the sinks that no schedule row names, {clock {corner ps}}
+proc unscheduled_means {sinks members} {
+  set means {}
+  dict for {clock pins} $sinks {
+    set sums {}
+    set count 0
+    dict for {pin corners} $pins {
+      if {[dict exists $members $pin]} continue
+      dict for {corner time} $corners {
+        set sum [expr {[dict exists $sums $corner] ? [dict get $sums $corner] : 0.0}]
+        dict set sums $corner [expr {$sum + $time}]
+      }
+      incr count
+    }
+    if {$count} { dict set means $clock [dict map {corner sum} $sums { expr {$sum / $count} }] }
+  }
+  return $means
+}

@@ -41,4 +41,5 @@ A trial with the placement regions enabled (``FLOW_REGIONS=1``), once with routa
 
 Not run: clock trees, hold at either corner, global and detailed routing, IR drop.
 The placement regions for the lanes and the observation logic are built only with ``FLOW_REGIONS=1``, because this OpenROAD's global placer stops on them (GPL-0302, then GPL-0305), so the lanes are placed around their macros without fences.
+The cause, the notch's blockage charged to every region, was found later; ``regions.rst`` records it and the fix.
 The picture is ``runs/place.png``.

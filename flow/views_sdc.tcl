@@ -1,0 +1,49 @@
+source flow/setup.tcl
+set build $::env(BUILD)
+set views $build/views
+set mode $::env(VIEW_MODE)
+set top $::env(TOP)
+set source_sdc constraints/$mode.sdc
+set written_sdc $views/${top}_$mode.sdc
+
+# VIEW_READ_BACK=1 times the written file in place of the committed one
+set read_back [expr {[info exists ::env(VIEW_READ_BACK)] && $::env(VIEW_READ_BACK)}]
+
+# slow corner with its extracted parasitics
+set corner SS
+set ::env(FLOW_CORNERS) $corner
+read_db $build/final.odb
+read_timing
+set spef_file $views/${top}_$corner.spef
+sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef_file] 1]
+read_spef $spef_file
+sta::set_path_divider /
+
+set ::clock_tree_built 1
+if {$read_back} {
+  read_sdc $written_sdc
+} else {
+  read_sdc $source_sdc
+  set_propagated_clock [all_clocks]
+  write_sdc -no_timestamp -digits 3 $written_sdc
+}
+
+# figures that both readings must give alike; the timer's messages stay in the log
+set figures $views/checks/sdc_${mode}_[expr {$read_back ? "written" : "source"}].txt
+set handle [open $figures w]
+foreach clock [all_clocks] {
+  puts $handle "clock [get_name $clock] period [get_property $clock period] propagated [get_property $clock is_propagated]"
+}
+with_output_to_variable setup_report { check_setup -verbose }
+with_output_to_variable path_report { report_checks -path_delay min_max -group_path_count 5 -endpoint_path_count 1 -format end -digits 2 }
+with_output_to_variable slack_report {
+  report_tns -digits 2
+  report_worst_slack -max -digits 2
+  report_worst_slack -min -digits 2
+}
+if {![regexp {\((MET|VIOLATED)\)} $path_report]} { error "no timed path with $mode constraints" }
+foreach text [list $setup_report $path_report $slack_report] {
+  puts $handle [join [lsearch -all -inline -not -regexp [split $text \n] {^\[(INFO|WARNING) }] \n]
+}
+close $handle
+puts "views: $mode constraints [expr {$read_back ? "read back from $written_sdc" : "written to $written_sdc"}]"
