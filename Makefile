@@ -19,7 +19,7 @@ CTS_TREE_INPUTS := flow/setup.tcl flow/cts.tcl flow/skew.tcl constraints/holtite
 CTS_INPUTS := flow/setup.tcl flow/cts_schedule.tcl flow/shift.tcl flow/skew.tcl flow/report.tcl flow/report_clock.tcl constraints/holtite_dpd.sdc constraints/func.sdc constraints/shift.sdc constraints/skew_schedule.tsv
 GLOBAL_ROUTE_INPUTS := flow/setup.tcl flow/route.tcl flow/report.tcl constraints/holtite_dpd.sdc constraints/func.sdc
 ROUTE_INPUTS := flow/setup.tcl flow/detail_route.tcl
-ECO_INPUTS := flow/setup.tcl flow/eco.tcl flow/skew.tcl constraints/holtite_dpd.sdc constraints/func.sdc constraints/skew_schedule.tsv
+ECO_INPUTS := flow/setup.tcl flow/eco.tcl flow/eco_shift.tcl flow/skew.tcl constraints/holtite_dpd.sdc constraints/func.sdc constraints/shift.sdc constraints/skew_schedule.tsv
 FINAL_INPUTS := flow/setup.tcl flow/final.tcl flow/report.tcl flow/stream.py constraints/holtite_dpd.sdc constraints/func.sdc
 VIEWS_INPUTS := flow/setup.tcl flow/views.tcl flow/views_sdc.tcl flow/views_lef.tcl flow/views_check.tcl scripts/clock_check.tcl constraints/holtite_dpd.sdc constraints/func.sdc constraints/shift.sdc constraints/skew_schedule.tsv
 
@@ -93,10 +93,12 @@ $(BUILD)/route.odb: $(BUILD)/route.hash $(BUILD)/global_route.odb
 	$(OPENROAD) flow/detail_route.tcl > $(BUILD)/route.log 2>&1 || (tail -20 $(BUILD)/route.log; exit 1)
 	@grep -E 'DRT-0199|Number of violations' $(BUILD)/route.log | tail -2
 
-# skew schedule tuned on the routed wires, hold repaired, then routed again
+# skew schedule tuned on the routed wires and func hold repaired, then shift hold and clock-pin slew, each
+# session routed again
 $(BUILD)/eco.odb: $(BUILD)/eco.hash $(BUILD)/route.odb
-	$(OPENROAD) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || (tail -20 $(BUILD)/eco.log; exit 1)
-	@grep -E '^eco: (before|after|worst|wrote|[0-9])' $(BUILD)/eco.log
+	$(OPENROAD) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || (tail -20 $(BUILD)/eco.log; rm -f $@; exit 1)
+	$(OPENROAD) flow/eco_shift.tcl > $(BUILD)/eco_shift.log 2>&1 || (tail -20 $(BUILD)/eco_shift.log; rm -f $@; exit 1)
+	@grep -hE '^eco: (before|after|worst|wrote|[0-9])|^eco_shift: ' $(BUILD)/eco.log $(BUILD)/eco_shift.log
 
 $(BUILD)/final.odb: $(BUILD)/final.hash $(BUILD)/eco.odb
 	$(OPENROAD) flow/final.tcl > $(BUILD)/final.log 2>&1 || (tail -20 $(BUILD)/final.log; exit 1)
@@ -176,7 +178,7 @@ function:
 ci-place: place check-floorplan early
 
 # full sign-off from the routed layout, then the project's own checks of what it does not measure
-signoff: $(BUILD)/final.gds
+signoff: $(BUILD)/final.gds views
 	signoff run signoff/$(TOP).toml -j $(NUM_THREADS) --out build/signoff/$(TOP)
 	$(MAKE) own-checks
 

@@ -92,8 +92,10 @@ The schedule is kept in ``constraints/skew_schedule.tsv``, which the clock tree 
      - port budgets count from the mean arrival
 
 The macro clock pins are taken off before the tree is built.
-Each is then driven by a buffer beside the macro, whose input is taken from the net of the macro's own subtree with the arrival nearest the built offset.
+Each macro is then clocked by a branch of its own, a chain of buffers from a root buffer beside the multiplexer, with about one stage for every 30 ps of insertion that the offset asks for.
 The loop registers get one or more buffers between their leaf nets and their clock pins.
+Branches and loop buffers are tuned twice: in the clock tree stage on estimated wires, and after detailed routing on extracted wires at both corners, where each stage may step along a ladder of buffer sizes and flavours until every member is as near its plan as the ladder allows.
+The second tuning is part of the ECO stage, which then repairs hold and routes the block again.
 
 Floorplan
 ---------
@@ -106,6 +108,8 @@ Lanes 0 and 1 lie below the notch's south face and lanes 2 and 3 beside its west
 The master LUT pair and the LMS lie southwest of the notch's inner corner.
 The observation pins, the observation capture macro and the observation logic lie on the north edge west of the lanes, and the register port, the clock and reset pins of ``core`` and ``cfg`` and the scan ports on the south edge.
 Every macro is placed so that its signal pins lie on the M4 tracks.
+The two LUT macros of a lane stand 0.48 um apart, because the lowest pin of the upper macro would otherwise break M4 spacing to the top obstruction of the lower one.
+Each lane and the observation logic have a placement region sized for their cells at 60% density plus their macros, which global placement honours; legalization and the later stages are free of them.
 The outline, pin sides and supply are given in the integration notes.
 
 Data path

@@ -57,12 +57,11 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
-# tree from SLVT buffers, clock wires estimated on M5 where the trunks run; leaf clusters at most 30 um across,
-# since a leaf of 15 capture registers spread over 44 um reached 62 ps of slew at TT (60 allowed)
+# tree from SLVT buffers, clock wires estimated on M5 where the trunks run
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set_routing_layers -clock M4-M7
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL \
-  -sink_clustering_enable -sink_clustering_max_diameter 30 -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
