@@ -91,8 +91,10 @@ foreach name [dict keys $over] {
   incr split
 }
 
-# hold in shift mode at every corner
-repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+# Slew and load limits on the routed wires, then hold in shift mode at every corner. The margin is wide because
+# the nets are all routed again below, clock nets too, which moved shift hold by up to 16 ps on a trial.
+repair_design
+repair_timing -hold -hold_margin 15 -max_buffer_percent 5
 foreach corner [flow_corners] { puts "eco_shift: shift hold at $corner after repair [worst_slack_at min $corner] ps" }
 
 # only new cells may move

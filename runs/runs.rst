@@ -129,3 +129,25 @@ Clocks are ideal up to placement, so hold is not judged there. The rows from the
      - 56,098
      - 8,646
      - ``power-grid.rst``
+   * - run 1: shift pass, regions, grid, synthesis naming
+     - 4d36579
+     - GDS, sign-off
+     - +22.7 func, +1,656 shift
+     - 0
+     - -4.0 func (FF), -12.8 shift (FF)
+     - 0
+     - 0 router markers, 0 from the deck
+     - 63,153
+     - 9,370
+     - ``closure.rst``
+   * - run 2: 30 um leaf clusters, ECO stage
+     - 3c9ee7b (trial)
+     - GDS, sign-off
+     - +17.1 (ECO)
+     - 0
+     - +3.8 func (FF), -13.7 shift (FF)
+     - 0
+     - 0 router markers
+     -
+     -
+     - ``closure.rst``

@@ -1,0 +1,87 @@
+Second full runs: shift mode, grid, regions and the ECO stage
+=============================================================
+
+The first full run (``full-run.rst``) left shift-mode timing and electrical checks, four M4 spacing markers, 7.75% of IR drop, the RTL register matching and the skew schedule at SS open.
+These runs took the flow through the fixes below to a routed, streamed GDS, judged each time by ``signoff run`` and the project's own checks.
+All runs are on the same RTL (frozen at 9971537) at 8 threads, except run 4 at 6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - what changed
+     - outcome
+   * - 1
+     - 4d36579
+     - synthesis keeps register arrays word by word, dense grid, LUT macro gap, placement regions, shift pass after placement and after the tree, port buffers, tie cells per pin
+     - rtl, routing, ir and electrical pass; clock-pin slew 62.1 ps at TT on 5 pins; shift hold and removal miss by up to 12.8 ps; func hold -4.0 ps at FF; skew schedule fails at SS
+   * - 2
+     - 3c9ee7b (trial)
+     - leaf clusters at most 30 um across, then the ECO stage (``flow/eco.tcl``)
+     - schedule within 15 ps for all 128 members at both corners, 0 DRC markers; clock-pin slew 106.6 ps at TT on 31 pins
+   * - 3
+     - 3c9ee7b
+     - 25 ps of hold margin on the scan and reset inputs in shift mode
+     - see below
+   * - 4
+     - ca8e29e
+     - default leaf clusters again, second ECO session for shift hold and clock-pin slew (``flow/eco_shift.tcl``)
+     - see below
+
+Run 1
+-----
+
+Synthesis now spells out Yosys's coarse steps with ``memory -nomap -nowiden``, because ``memory_share`` and ``opt_mem_widen`` had joined the words of register arrays written in one cycle and renumbered their flops.
+One ``keep`` attribute holds the LMS ``valid[1]`` flop apart from ``capture_read``, which carried the same bit.
+The netlist grew by 71 cells (54,736), and sign-off's RTL comparison then proved 9,147 of 9,148 registers, with one left to its random runs (none differed).
+
+``flow/shift.tcl`` reads the shift constraints alone on the same database after placement, where it builds the ``scan_en`` tree (174 buffers), and after the clock tree, where it repairs hold between the domains' trees.
+Ports are buffered after the synthesis buffers are removed, and the ports that ``buffer_ports`` leaves bare get a buffer of their own; each tied pin gets its own tie cell.
+The power grid change is recorded in ``power-grid.rst`` and the regions in ``regions.rst``.
+
+.. code-block:: text
+
+   PASS  rtl          (points not proved: 1, on random runs)
+   PASS  routing      router_violations 0
+   PASS  ir           drop/VDD 1.63 %, drop/VSS 1.64 % (at most 3)
+   PASS  electrical   port buffers on every port, scan_en buffered
+   fail slew/func/TT: 62.097 ps (at most 60), u_adapter.capture/write_data_a[9]$_DFF_P_/CLK; 5 of 8797 pins over
+   fail hold/func/FF: -0.004015 ns, u_tx_path.chip_resampler/partial_q[0][27]$_DFF_P_/QN to u_adapter.lms/gain_old_0[23]$_DFF_P_/SI
+   fail removal/shift/FF: -0.01278 ns, core_rst_n to u_core_reset_sync.release_chain[0]$_DFF_PN0_/RESETN
+   fail hold/shift/FF: -0.012322 ns, scan_in[2] to u_adapter.lms/error_sum_5[1][7]$_DFF_P_/SI; 11 of 26996 endpoints miss
+
+The clock check at SS measured skew 40.7 ps and insertion 358.1 ps, the latter at the LMS loop registers, whose group sat at +47.9 ps against +25 planned.
+Every macro group was 12 to 27 ps late at SS.
+The clock tree stage had tuned each branch within 5 ps of its target on estimated wires, and routing moved them.
+
+Causes and fixes:
+
+* The slew was on a leaf of 15 capture registers spread over 44 um. Run 2 tried smaller clusters.
+* The schedule and the LMS loop need tuning on the routed wires: run 2 added the ECO stage.
+* The shift misses were on paths from ``scan_in`` and the reset inputs, whose input delays count from the mean scan arrival, which moved by up to 20 ps from the placed estimate to the routed wires. Run 3 gives those paths 25 ps of margin.
+
+Run 2
+-----
+
+``flow/eco.tcl`` extracts the routed wires, measures every schedule member at SS and FF, steps each branch stage or loop delay buffer along the ladder of buffer cells while the worst error of its members falls, repairs func hold, and routes again from the incremental guides.
+With the routed wires kept, the detailed router crashed on this block, so every signal wire is removed and the nets are routed again from their guides.
+
+.. code-block:: text
+
+   eco: before 106 of 128 members more than 15.0 ps from plan
+   eco: after lms_loop           worst member error SS +13.6 ps, FF -11.7 ps
+   eco: after 0 of 128 members more than 15.0 ps from plan
+   eco: worst setup slack at SS 17.1 ps
+   eco: worst hold slack at FF 3.8 ps
+   eco: 0 DRC markers after detailed routing
+
+Sign-off of this database showed the smaller clusters made the clock slew worse: registers hung on a level-one trunk net.
+
+.. code-block:: text
+
+   fail slew/func/TT: 106.55 ps (at most 60), u_tx_path.lanes[1].predistorter/dac_first$_SDFF_PP0_/CLK; 31 of 8797 pins over
+   fail hold/shift/FF: -0.013701 ns, u_adapter.observation/done_toggle$_SDFFE_PP0P_/QN to u_adapter.done_synchronizer.stage[0]$_SDFF_PP0_/D; 25 of 26996 endpoints miss
+
+So run 4 builds the tree as run 1 did, and a second ECO session reads the shift constraints, gives a clock net whose register pins exceed 55 ps at TT a second driver for its far half, repairs shift hold at every corner and routes again.
+On run 2's database that session estimated shift hold at FF from -13.7 to +5.1 ps before routing.

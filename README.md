@@ -50,7 +50,7 @@ Bench 12 runs pass, with 99.1% of lines and 97.3% of branches covered and 26 of 
 | `tests/formal/` | proof of the crossing reset handshake |
 | `tests/scan/` | damaged netlists that the scan shift check must reject |
 | `constraints/` | SDC for the `func` and `shift` modes, and the skew schedule |
-| `flow/` | synthesis, scan, floorplan, pins, power grid, placement, clock tree, routing and stream scripts |
+| `flow/` | synthesis, scan, floorplan, pins, power grid, placement, shift-mode repair, clock tree, routing, ECO, stream and hand-off view scripts |
 | `scripts/` | the project's own checks and the layout picture |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `runs/` | run table and run records |
@@ -69,7 +69,7 @@ The test command, which CI runs, is:
 It runs the model's self-checks, the proof of the crossing reset handshake, `signoff run signoff/holtite_dpd.toml --only lock,design,bench,mutants,coverage`, the flow through global placement, the floorplan and scan check, and `signoff run --early` on the placed database.
 Build results go to `build/`, which may be a link to a cache folder.
 
-`make signoff` builds the flow to the GDS (`make gds`: clock tree, global and detailed routing, filler, stream), runs the full `signoff run`, and then the project's own checks of what the command does not measure (`make own-checks`):
+`make signoff` builds the flow to the GDS (`make gds`: clock tree, global and detailed routing, the ECO stage, filler, stream) and the hand-off views (`make views`: abstract LEF, Liberty models and SPEF at SS, TT and FF, the SDC of both modes, the netlist and the achieved skew schedule, each read back), runs the full `signoff run`, and then the project's own checks of what the command does not measure (`make own-checks`):
 
 | target | checks |
 |---|---|
@@ -80,4 +80,5 @@ Build results go to `build/`, which may be a link to a cache folder.
 | `make check-floorplan` | starting utilization, keep-outs, pin sides, macro orientation and M4 track alignment, chains, routing layers |
 
 The constraints set no clock-path slew limit, so no own clock-slew check is needed; the sign-off command's clock check holds clock-pin slew at the typical corner.
+The flow repairs each mode with its own constraints in a session of its own (`flow/shift.tcl` after placement and after the clock tree, `flow/eco_shift.tcl` after routing), because this OpenROAD's multi-mode analysis gave port and clock arrivals that disagreed with single-mode analysis of the same database.
 A stage reruns when the content of its inputs changes.
