@@ -21,13 +21,13 @@ All runs are on the same RTL (frozen at 9971537) at 8 threads, except run 4 at 6
      - leaf clusters at most 30 um across, then the ECO stage (``flow/eco.tcl``)
      - schedule within 15 ps for all 128 members at both corners, 0 DRC markers; clock-pin slew 106.6 ps at TT on 31 pins
    * - 3
-     - 3c9ee7b
+     - 3c9ee7b, with the second ECO session of ca8e29e run by hand
      - 25 ps of hold margin on the scan and reset inputs in shift mode
-     - see below
+     - scan and reset inputs pass; after the second session's reroute, 7 to 9 framer scan-input paths miss hold by up to 11.2 ps at FF in both modes; clock-pin slew 68.9 ps at TT on one trunk-hung register
    * - 4
-     - ca8e29e
-     - default leaf clusters again, second ECO session for shift hold and clock-pin slew (``flow/eco_shift.tcl``)
-     - see below
+     - bc2b90d
+     - default leaf clusters again, second ECO session for shift hold and clock-pin slew with 15 ps of hold margin
+     - SIGNOFF PASS, 28 checks; every own check passes except the timing-model check of ``make views``
 
 Run 1
 -----
@@ -85,3 +85,81 @@ Sign-off of this database showed the smaller clusters made the clock slew worse:
 
 So run 4 builds the tree as run 1 did, and a second ECO session reads the shift constraints, gives a clock net whose register pins exceed 55 ps at TT a second driver for its far half, repairs shift hold at every corner and routes again.
 On run 2's database that session estimated shift hold at FF from -13.7 to +5.1 ps before routing.
+
+Run 3
+-----
+
+The delay buffers at the scan and reset inputs cured their misses.
+The second ECO session, run by hand on this database, estimated +5.0 ps of shift hold at FF before routing, but its full reroute, clock nets included, left seven framer scan-input paths at -11.2 ps at FF, in func mode as well, since the scan-input hold checks are timed there too.
+So the second session now repairs with 15 ps of margin, and also runs ``repair_design`` on the routed wires.
+
+Run 4
+-----
+
+Run 4 is the flow of commit bc2b90d, at 6 threads, with the tree built as in run 1.
+The first ECO session tuned all 128 members within 15 ps on its own extraction (lane tables +4.3 / +4.4 ps, LMS loop +9.0 / -10.3 ps at SS / FF) and routed with no marker.
+The second split the 44 um capture leaf, inserted 1,741 hold buffers and routed with no marker:
+
+.. code-block:: text
+
+   eco_shift: shift hold at FF before -13.5 ps
+   eco_shift: clknet_3_5_0_u_adapter.capture\/clock_gate.gclk split, 7 of 15 registers on a new buffer
+   eco_shift: shift hold at FF after repair 15.0 ps
+   eco_shift: shift hold at FF 10.9 ps
+   eco_shift: worst register clock pin slew over the corners 39.3 ps
+   final: worst setup slack at SS 18.1 ps
+   final: worst hold slack at FF 6.2 ps
+
+``signoff run --record`` on this layout gave SIGNOFF PASS with 28 checks passed (frozen, antenna, rebuilt, levels, faults and record not applicable); ``runs/signoff.csv`` holds its figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 1
+     - run 4
+   * - func setup at SS / hold at FF (ps)
+     - +22.7 / -4.0
+     - +18.1 / +5.1
+   * - shift hold at FF (ps)
+     - -12.3 (removal -12.8)
+     - +10.9
+   * - clock-pin slew at TT (ps)
+     - 62.1
+     - 35.5
+   * - static IR drop VDD / VSS
+     - 1.63% / 1.64%
+     - 1.63% / 1.64%
+   * - router markers, DRC deck
+     - 0, 0
+     - 0, 0
+   * - placed cells, cell area
+     - 63,153, 9,370 um2
+     - 64,987, 9,505 um2
+   * - power on the workload
+     - 76.2 mW
+     - 76.2 mW
+
+The project's own checks on run 4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift, all 16 chains
+     - PASS
+   * - four-state simulation
+     - PASS
+   * - cell mix
+     - PASS, hold buffers 5.05% of standard-cell area, SLVT 1,298 of 64,987 cells (2.00%)
+   * - clock check at SS, on ``final.spef``
+     - PASS, skew 43.9 ps, insertion 336.9 ps, worst members within 9.2 ps of plan (LMS loop +9.2)
+   * - clock check at FF, on ``final.spef``
+     - PASS, skew 34.1 ps, insertion 219.3 ps, worst members within 10.4 ps of plan (LMS loop -10.4)
+   * - ``make views``
+     - FAIL on one item: the Liberty model's ``core_clk`` to ``dac_valid`` arc is 10.1, 8.9 and 8.4 ps under the block at SS, TT and FF (2% allowed); the abstract, the SPEF, the SDC and the other arcs pass
+
+The clock check cannot map the sign-off SPEF's clock-net names, as in the first full run, so it read ``final.spef``, the flow's own extraction of the same wires with the platform's rules.
+The timing-model miss stands in the pending list; its cause has not been found.
+Not run on this layout: CI's clean-clone run (it ran on commit bc2b90d's flow, 18.5 minutes, passing, before this layout existed) and the views' own clock check, which the failing view check stopped.

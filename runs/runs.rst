@@ -151,3 +151,25 @@ Clocks are ideal up to placement, so hold is not judged there. The rows from the
      -
      -
      - ``closure.rst``
+   * - run 3: 25 ps port hold margin in shift mode
+     - 3c9ee7b, then ca8e29e's shift ECO
+     - GDS, sign-off
+     - +17.0 func
+     - 0
+     - -11.2 func and shift (FF), after the second reroute
+     - 0
+     - 0 router markers, 0 from the deck
+     -
+     -
+     - ``closure.rst``
+   * - run 4: default leaf clusters, two ECO sessions
+     - bc2b90d
+     - GDS, sign-off PASS
+     - +18.1 func, +1,578 shift
+     - 0
+     - +5.1 func (FF), +10.9 shift (FF)
+     - 0
+     - 0 router markers, 0 from the deck
+     - 64,987
+     - 9,505
+     - ``closure.rst``

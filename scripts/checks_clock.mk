@@ -8,7 +8,8 @@ CLOCK_DB ?= $(BUILD)/final.odb
 CELL_DB ?= $(BUILD)/final.odb
 CLOCK_CORNERS ?= SS FF
 CLOCK_SCHEDULE ?= constraints/skew_schedule.tsv
-CLOCK_SPEF_DIR ?= build/signoff/$(TOP)/parasitics
+# the flow's own extraction of the final wires, whose clock-net names match the database (the sign-off SPEF's do not)
+CLOCK_SPEF ?= $(BUILD)/final.spef
 
 # OpenROAD's banner and messages stay in the log, the figures go to the report
 CHECK_NOISE := ^(\[(INFO|WARNING) |OpenROAD |Features included|This program is licensed|Components of this program)
@@ -20,7 +21,7 @@ clock-check: $(CLOCK_DB) scripts/clock_check.tcl $(CLOCK_SCHEDULE)
 	@mkdir -p $(CHECKS_DIR)
 	@status=0; \
 	for corner in $(CLOCK_CORNERS); do \
-	  CLOCK_CORNER=$$corner CLOCK_DB=$(CLOCK_DB) CLOCK_SCHEDULE=$(CLOCK_SCHEDULE) CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR) \
+	  CLOCK_CORNER=$$corner CLOCK_DB=$(CLOCK_DB) CLOCK_SCHEDULE=$(CLOCK_SCHEDULE) CLOCK_SPEF=$(CLOCK_SPEF) \
 	    $(OPENROAD) scripts/clock_check.tcl > $(CHECKS_DIR)/clock_check_$$corner.log 2>&1 || status=1; \
 	  grep -v -E '$(CHECK_NOISE)' $(CHECKS_DIR)/clock_check_$$corner.log > $(CHECKS_DIR)/clock_check_$$corner.txt; \
 	  grep -E '^(PASS|FAIL|parasitics|note|clock_check|Error)' $(CHECKS_DIR)/clock_check_$$corner.txt; \

@@ -7,11 +7,11 @@ The block is one flat level, `holtite_dpd`, in ASAP7 at 1.056 GHz (947 ps), with
 
 ![routed layout, cells coloured by unit](runs/final.png)
 
-The picture shows the routed design of the full run recorded in `runs/full-run.rst`: lanes 0 to 3 in red, orange, yellow and green-yellow, the resampler in green, the framer in cyan, the LMS in blue, the aligner in purple, the rest of the adapter in magenta and the encoder FIFO in grey, with the macros outlined.
+The picture shows the routed design of run 4 in `runs/closure.rst`: lanes 0 to 3 in red, orange, yellow and green-yellow inside their placement regions, the resampler in green, the framer in cyan, the LMS in blue, the aligner in purple, the rest of the adapter in magenta and the encoder FIFO in grey, with the macros outlined.
 
-**Status: not signed off.** The first full run (commit 9971537, `runs/full-run.rst`) reached a routed, streamed GDS and was judged by every check of `signoff run`.
-Functional-mode timing passes at SS, TT and FF, and bench, gate simulation, equivalence, crossings, placement, grid, power, DRC and LVS pass.
-Open, each in `signoff/pending` with its figure: shift-mode timing and electrical checks (`scan_en` is not buffered, and the flow repairs func mode only), 4 M4 spacing markers where each lane's two LUT macros abut, static IR drop of 7.75% against 3%, the register matching of the RTL comparison, and four skew-schedule groups at SS.
+**Status: signed off by the sign-off command, with one own check open.** Run 4 (the flow of commit bc2b90d, `runs/closure.rst`) reached a routed, streamed GDS, and `signoff run --record` on it gave SIGNOFF PASS with 28 checks passed, among them slack and electrical checks in both modes, clocks, RTL comparison, equivalence, crossings, gate simulation, routing, IR drop, DRC and LVS.
+The project's own checks (scan shift, four-state simulation, cell mix and the clock check at SS and FF) pass on the same layout.
+Open in `signoff/pending`: the Liberty timing model of `make views` is 8 to 10 ps optimistic on the `core_clk` to `dac_valid` arc (2% allowed), and the locked size limit, which is twice the statement of work's estimate.
 
 RTL freeze is declared at commit 9971537 (see the specification, section RTL freeze).
 From then on an RTL change needs a reason from a report, a review or a failing test, written in its commit.
@@ -19,24 +19,25 @@ The design is one level, so its flat timing is the sign-off timing itself.
 
 ## Targets
 
-Figures come from the runs named. The first full run is commit 9971537; the placement figures are from the same run.
+Figures come from run 4 (`runs/closure.rst`), judged by `signoff run` and the project's own checks.
 
 | target (statement of work) | limit | measured | run |
 |---|---|---|---|
-| setup at SS 0.63 V 100 C with OCV, both modes | slack >= 0 | func: +18.3 ps at SS (+229 at TT, +345 at FF); shift: -202.9 ns, from the unbuffered `scan_en` | `runs/full-run.rst`, sign-off |
-| hold at SS and at the fast corner, both modes | slack >= 0 | func: +12.0 ps at SS, +1.7 ps at FF; shift: -105.9 ps at SS, -89.9 ps at FF | `runs/full-run.rst`, sign-off |
-| core skew, excluding scheduled offsets | <= 80 ps | 61.8 ps at SS, 41.9 ps at FF | `make clock-check`, own extraction |
-| core insertion delay | <= 350 ps | 343.0 ps at SS, 219.3 ps at FF | `make clock-check`, own extraction |
-| skew schedule, every offset within 15 ps of plan at both corners | 15 ps | FF: every member within 14.6 ps; SS: worst members miss by up to 28.1 ps (lane tables), 26.5 (master tables), 20.4 (input captures) and 18.1 (LMS loop) | `make clock-check`, `runs/full-run.rst` |
-| hold buffers | < 10% of standard-cell area | 3.74% | `make cell-mix` |
-| SLVT cells | <= 32% | 2.27% (1,412 of 62,237) | `make cell-mix` |
-| starting utilization | 52% | 51.9% over the notched core (W 207.36 um, H 129.60 um) | placement log |
-| static IR drop per rail | <= 3% | 7.18% VDD, 7.75% VSS (estimate: macro power from Liberty and the statement of work) | sign-off |
+| setup at SS 0.63 V 100 C with OCV, both modes | slack >= 0 | func +18.1 ps at SS (+255.7 at TT, +362.1 at FF); shift +1,578 ps at SS | run 4, sign-off |
+| hold at SS and at the fast corner, both modes | slack >= 0 | func +23.0 ps at SS, +5.1 ps at FF; shift +23.0 ps at SS, +10.9 ps at FF | run 4, sign-off |
+| core skew, excluding scheduled offsets | <= 80 ps | 43.9 ps at SS, 34.1 ps at FF | `make clock-check`, flow extraction |
+| core insertion delay | <= 350 ps | 336.9 ps at SS, 219.3 ps at FF | `make clock-check`, flow extraction |
+| skew schedule, every offset within 15 ps of plan at both corners | 15 ps | worst member 9.2 ps from plan at SS and 10.4 ps at FF (LMS loop); macros within 6.6 ps | `make clock-check`, `constraints/skew_schedule.tsv` |
+| hold buffers | < 10% of standard-cell area | 5.05% | `make cell-mix` |
+| SLVT cells | <= 32% | 2.00% (1,298 of 64,987) | `make cell-mix` |
+| starting utilization | 52% | 51.9% over the notched core (W 207.36 um, H 129.60 um) | floorplan log |
+| static IR drop per rail | <= 3% | 1.63% VDD, 1.64% VSS (estimate: macro power from the statement of work) | run 4, sign-off |
 | first chip at the resampler to first DAC sample | <= 16 cycles | 12 cycles | bench `+test=workload` |
 | DAC samples per 1,000 core cycles inside frames | >= 4,000 | 4,000 | bench `+test=workload` |
 
-Power on the workload is 76.4 mW, of which 67.8 mW is in the macros (an estimate, since their views are typical only).
+Power on the workload is 76.2 mW, of which 67.8 mW is in the macros (an estimate, since their views are typical only).
 Bench 12 runs pass, with 99.1% of lines and 97.3% of branches covered and 26 of 30 and 17 of 20 mutants caught.
+Clock-pin slew is at most 35.5 ps at TT (60 allowed), and the router and the kit's DRC deck report no violation.
 
 ## Layout of the repository
 
