@@ -21,7 +21,7 @@ All runs are on the same RTL (frozen at 9971537) at 8 threads, except run 4 at 6
      - leaf clusters at most 30 um across, then the ECO stage (``flow/eco.tcl``)
      - schedule within 15 ps for all 128 members at both corners, 0 DRC markers; clock-pin slew 106.6 ps at TT on 31 pins
    * - 3
-     - 3c9ee7b, with the second ECO session of ca8e29e run by hand
+     - 3c9ee7b, with the second ECO session of ca8e29e run outside make
      - 25 ps of hold margin on the scan and reset inputs in shift mode
      - scan and reset inputs pass; after the second session's reroute, 7 to 9 framer scan-input paths miss hold by up to 11.2 ps at FF in both modes; clock-pin slew 68.9 ps at TT on one trunk-hung register
    * - 4
@@ -90,7 +90,7 @@ Run 3
 -----
 
 The delay buffers at the scan and reset inputs cured their misses.
-The second ECO session, run by hand on this database, estimated +5.0 ps of shift hold at FF before routing, but its full reroute, clock nets included, left seven framer scan-input paths at -11.2 ps at FF, in func mode as well, since the scan-input hold checks are timed there too.
+The second ECO session, run outside make on this database, estimated +5.0 ps of shift hold at FF before routing, but its full reroute, clock nets included, left seven framer scan-input paths at -11.2 ps at FF, in func mode as well, since the scan-input hold checks are timed there too.
 So the second session now repairs with 15 ps of margin, and also runs ``repair_design`` on the routed wires.
 
 Run 4
