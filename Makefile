@@ -178,9 +178,9 @@ function:
 ci-place: place check-floorplan early
 
 # full sign-off from the routed layout, then the project's own checks of what it does not measure
-signoff: $(BUILD)/final.gds views
+signoff: $(BUILD)/final.gds
 	signoff run signoff/$(TOP).toml -j $(NUM_THREADS) --out build/signoff/$(TOP)
-	$(MAKE) own-checks
+	$(MAKE) -k own-checks views
 
 own-checks: scan-shift four-state clock-check cell-mix
 
