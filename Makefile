@@ -1,7 +1,8 @@
 TOP := holtite_dpd
 FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build/flow
-NUM_THREADS ?= 4
+# every stage runs at this thread count, since placement and routing repeat exactly only at a fixed count
+NUM_THREADS := 8
 OPENROAD := openroad -no_init -exit -threads $(NUM_THREADS)
 EARLY_OUT ?= build/signoff/$(TOP).flow-early
 VIEWS ?= $(BUILD)/views

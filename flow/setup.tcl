@@ -46,7 +46,7 @@ proc read_timing {} {
   }
 }
 
-set_thread_count [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 4}]
+set_thread_count [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 8}]
 
 # signals route on M2 to M7
 set min_routing_layer M2

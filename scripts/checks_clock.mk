@@ -1,6 +1,6 @@
 BUILD ?= build/flow
 TOP ?= holtite_dpd
-NUM_THREADS ?= 4
+NUM_THREADS ?= 8
 OPENROAD ?= openroad -no_init -exit -threads $(NUM_THREADS)
 
 CHECKS_DIR ?= $(BUILD)/checks

@@ -1,7 +1,7 @@
 SCAN_DB ?= $(BUILD)/final.odb
 SCAN_CHAINS ?=
 CHECKS_DIR ?= $(BUILD)/checks
-NUM_THREADS ?= 4
+NUM_THREADS ?= 8
 
 .PHONY: scan-shift scan-shift-test four-state
 

@@ -94,3 +94,8 @@ min = 4000
 [[goal]]
 figure = "bench_chip_to_dac_cycles"
 max = 16
+
+# outline at 52% starting utilization over the notched core, from the frozen netlist: bounding box of a W 207.36 um by H 129.60 um die
+[[goal]]
+figure = "die_area_um2"
+max = 26874

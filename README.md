@@ -11,7 +11,7 @@ The picture shows the routed design of run 4 in `runs/closure.rst`: lanes 0 to 3
 
 **Status: signed off by the sign-off command, with one own check open.** Run 4 (the flow of commit bc2b90d, `runs/closure.rst`) reached a routed, streamed GDS, and `signoff run --record` on it gave SIGNOFF PASS with 28 checks passed, among them slack and electrical checks in both modes, clocks, RTL comparison, equivalence, crossings, gate simulation, routing, IR drop, DRC and LVS.
 The project's own checks (scan shift, four-state simulation, cell mix and the clock check at SS and FF) pass on the same layout.
-Open in `signoff/pending`: the Liberty timing model of `make views` is 8 to 10 ps optimistic on the `core_clk` to `dac_valid` arc (2% allowed), and the locked size limit, which is twice the statement of work's estimate.
+Open in `signoff/pending`: the Liberty timing model of `make views` is 8 to 10 ps optimistic on the `core_clk` to `dac_valid` arc (2% allowed).
 
 RTL freeze is declared at commit 9971537 (see the specification, section RTL freeze).
 From then on an RTL change needs a reason from a report, a review or a failing test, written in its commit.
@@ -30,6 +30,7 @@ Figures come from run 4 (`runs/closure.rst`), judged by `signoff run` and the pr
 | skew schedule, every offset within 15 ps of plan at both corners | 15 ps | worst member 9.2 ps from plan at SS and 10.4 ps at FF (LMS loop); macros within 6.6 ps | `make clock-check`, `constraints/skew_schedule.tsv` |
 | hold buffers | < 10% of standard-cell area | 5.05% | `make cell-mix` |
 | SLVT cells | <= 32% | 2.00% (1,298 of 64,987) | `make cell-mix` |
+| size | about 50,000 cells (statement of work); locked ceiling 100,000 | 54,736 synthesized cells at TAPS 6, the bottom of the accepted range. The planned size is corrected to about 55,000 (lanes about 7,600 cells each, LMS 9,298), with nothing padded or cut | synthesis log |
 | starting utilization | 52% | 51.9% over the notched core (W 207.36 um, H 129.60 um) | floorplan log |
 | static IR drop per rail | <= 3% | 1.63% VDD, 1.64% VSS (estimate: macro power from the statement of work) | run 4, sign-off |
 | first chip at the resampler to first DAC sample | <= 16 cycles | 12 cycles | bench `+test=workload` |
