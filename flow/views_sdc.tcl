@@ -1,16 +1,18 @@
 source flow/setup.tcl
+source flow/skew.tcl
 set build $::env(BUILD)
 set views $build/views
 set mode $::env(VIEW_MODE)
+set corner $::env(VIEW_CORNER)
 set top $::env(TOP)
 set source_sdc constraints/$mode.sdc
-set written_sdc $views/${top}_$mode.sdc
+set written_sdc $views/${top}_${mode}_$corner.sdc
 
 # VIEW_READ_BACK=1 times the written file in place of the committed one
 set read_back [expr {[info exists ::env(VIEW_READ_BACK)] && $::env(VIEW_READ_BACK)}]
 
-# slow corner with its extracted parasitics
-set corner SS
+# One corner a session, as the sign-off times it. at_mean_arrival picks the register nearest the mean of the
+# loaded corners, and that register differs from corner to corner, so each corner gets a file of its own.
 set ::env(FLOW_CORNERS) $corner
 read_db $build/final.odb
 read_timing
@@ -29,7 +31,7 @@ if {$read_back} {
 }
 
 # figures that both readings must give alike; the timer's messages stay in the log
-set figures $views/checks/sdc_${mode}_[expr {$read_back ? "written" : "source"}].txt
+set figures $views/checks/sdc_${mode}_${corner}_[expr {$read_back ? "written" : "source"}].txt
 set handle [open $figures w]
 foreach clock [all_clocks] {
   puts $handle "clock [get_name $clock] period [get_property $clock period] propagated [get_property $clock is_propagated]"
@@ -46,4 +48,30 @@ foreach text [list $setup_report $path_report $slack_report] {
   puts $handle [join [lsearch -all -inline -not -regexp [split $text \n] {^\[(INFO|WARNING) }] \n]
 }
 close $handle
-puts "views: $mode constraints [expr {$read_back ? "read back from $written_sdc" : "written to $written_sdc"}]"
+puts "views: $mode constraints at $corner [expr {$read_back ? "read back from $written_sdc" : "written to $written_sdc"}]"
+
+# Insertion delay of each clock at its register and macro clock pins, midway between early and late, and the
+# register that the port budgets count from. The mean is over registers only, as at_mean_arrival takes it.
+if {!$read_back} {
+  set handle [open $views/checks/insertion_${mode}_$corner.txt w]
+  set references {}
+  foreach name [array names ::clock_arrival::chosen] {
+    regexp {^([^,]+),} $name -> clock
+    dict set references $clock $::clock_arrival::chosen($name)
+  }
+  dict for {clock pins} [clock_sink_arrivals] {
+    set times [lmap {pin corners} $pins { dict get $corners $corner }]
+    set mean [mean_clock_arrival $clock]
+    set reference -
+    set offset -
+    if {[dict exists $references $clock]} {
+      set pin [dict get $references $clock]
+      set reference [get_full_name $pin]
+      set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] $clock $corner]
+      set offset [format %+.1f [expr {$arrival * 1e12 - $mean}]]
+    }
+    puts $handle [format "%-5s %-5s %-6s %6d %8.1f %8.1f %8.1f %8s  %s" $clock $mode $corner [llength $times] \
+      [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times] $offset $reference]
+  }
+  close $handle
+}
