@@ -47,6 +47,34 @@ if {![regexp {\((MET|VIOLATED)\)} $path_report]} { error "no timed path with $mo
 foreach text [list $setup_report $path_report $slack_report] {
   puts $handle [join [lsearch -all -inline -not -regexp [split $text \n] {^\[(INFO|WARNING) }] \n]
 }
+
+# Arrival at every input and slack at every output, early and late. The worst paths above miss a budget or a load
+# that has slack to spare, and a changed one must show here.
+set top_instance [sta::top_instance]
+set pins [$top_instance pin_iterator]
+while {[$pins has_next]} {
+  set pin [$pins next]
+  set direction [sta::pin_direction $pin]
+  set values {}
+  foreach side {max min} {
+    foreach vertex [$pin vertices] {
+      if {$direction eq "input"} {
+        set path [sta::vertex_worst_arrival_path $vertex $side]
+        set property arrival
+      } else {
+        set path [sta::vertex_worst_slack_path $vertex $side]
+        set property slack
+      }
+      if {$path eq "NULL"} {
+        lappend values -
+      } else {
+        lappend values [format %.2f [sta::time_sta_ui [$path $property]]]
+      }
+    }
+  }
+  puts $handle "port [get_full_name $pin] $direction $values"
+}
+$pins finish
 close $handle
 puts "views: $mode constraints at $corner [expr {$read_back ? "read back from $written_sdc" : "written to $written_sdc"}]"
 
