@@ -2,62 +2,468 @@ Holtite-DPD integration notes
 =============================
 
 Holtite-DPD is delivered as one flat hard block, ``holtite_dpd``, for the transceiver top.
-This document gives what the top needs to place, supply, clock and time it.
-Ports and registers are in the interface document, the function in the specification.
+It contains about 55,000 standard cells and 13 SRAM macros in ASAP7 and has five clocks (``core``, ``obs``, ``enc``, ``cfg`` and ``scan``) in two modes, functional and scan shift.
+Ports and registers are described in the interface document and the function in the specification.
 
-Outline and pins
-----------------
+Figures marked run 4 come from the routed layout of run 4 (the flow of commit bc2b90d), which the sign-off command passed.
+They will be replaced by the figures of the clean run from the release commit.
+
+Outline
+-------
 
 The outline is a rectangle of width W and height H = W / 1.6 less a northeast notch 0.4 W wide and 0.45 H tall, which holds the DAC serializer.
 W is set by 52% starting utilization over the notched core, counting the placed standard cells with scan flip-flops and the 13 macros.
-From the synthesis at TAPS = 6 the flow gives W = 207.36 um and H = 129.60 um, with the notch's inner corner at (124.416, 71.280) um and a core inset of 2.16 um.
-The die's bounding box is 26,874 um2 and the notched die 22,037 um2.
-The outline is fixed at RTL freeze and is then locked.
+From the synthesis at TAPS = 6 the flow gives the outline below, which is fixed at RTL freeze and then locked.
 
 .. list-table::
    :header-rows: 1
 
-   * - ports
-     - edge
-     - layer
-   * - ``dac_i``, ``dac_q`` lanes 0 and 1, ``dac_valid``
-     - notch, south face
-     - M3
-   * - ``dac_i``, ``dac_q`` lanes 2 and 3
-     - notch, west face
-     - M4
-   * - ``obs_*``
-     - north, west of the notch
-     - M3
-   * - ``enc_*``
-     - west
-     - M4
-   * - ``cfg_*``, ``scan_*``, ``core_clk``, ``core_rst_n``
-     - south
-     - M3
+   * - dimension
+     - value
+   * - width W, height H
+     - 207.36 um, 129.60 um
+   * - notch, width by height
+     - 82.944 um by 58.32 um
+   * - inner corner of the notch
+     - (124.416, 71.280) um
+   * - core inset from the outline
+     - 2.16 um
+   * - bounding box, notched die
+     - 26,874 um2, 22,037 um2
 
-Signals route on M1 to M7.
-Pins lie on the routing tracks of their layer.
+The origin is the south-west corner of the outline.
+The notch's two faces are its south face at y = 71.28 um (x from 124.416 to 207.36 um) and its west face at x = 124.416 um (y from 71.28 to 129.60 um).
+
+Pins
+----
+
+Every signal pin is a stub 0.2 um deep on the routing track of its layer, M3 on a horizontal edge and M4 on a vertical one.
+
+.. list-table:: Pins by side (run 4)
+   :header-rows: 1
+
+   * - side
+     - layer
+     - pins
+     - ports
+   * - south
+     - M3
+     - 118
+     - ``core_clk``, ``core_rst_n``, ``cfg_*``, ``scan_*``
+   * - west
+     - M4
+     - 69
+     - ``enc_*``
+   * - north, west of the notch
+     - M3
+     - 67
+     - ``obs_*``
+   * - notch, west face
+     - M4
+     - 40
+     - ``dac_i``, ``dac_q`` lanes 2 and 3
+   * - notch, south face
+     - M3
+     - 41
+     - ``dac_i``, ``dac_q`` lanes 0 and 1, ``dac_valid``
+
+No pin lies on the east edge.
+The full list below is generated from the abstract of run 4 by ``doc/pin_table.py``.
+
+.. include:: integration_pins.inc
+
+Abstract and blockages
+----------------------
+
+The abstract ``holtite_dpd.lef`` is a macro of class BLOCK with the size of the outline's bounding box, 207.36 by 129.60 um.
+LEF can describe a notched outline only with an overlap layer, which the ASAP7 technology LEF does not define, so a top placer sees the whole box as the block.
+Cells that the top places in the notch must be allowed inside the block's box.
+The database keeps the notch as reserved obstructions on every layer, and these are left out of the abstract, because the notch belongs to the top.
+
+The obstructions follow the block's own shapes one by one (36,106 shapes in run 4) and are not drawn over whole layers.
+
+.. list-table:: Obstructions of the abstract (run 4)
+   :header-rows: 1
+
+   * - layer
+     - obstruction shapes
+   * - M1, M2, M3
+     - 28, 749, 2,282
+   * - M4, M5, M6, M7
+     - 5,192, 3,207, 526, 182
+   * - M8
+     - 12, one over each ``VDD`` and ``VSS`` strap pair
+   * - M9
+     - none
+   * - threshold-voltage implant layers
+     - 23,928
+
+M9 is free over the whole block for the top's supply straps.
+On M1 to M7 a top router can find gaps between the obstructions.
+The top must place a routing blockage of its own on M1 to M8 over the block's box less the notch, because wires in those gaps would couple to the block's nets without being timed with them.
 
 Supply
 ------
 
 ``VDD`` and ``VSS`` are horizontal M8 straps, 1.6 um wide at a pitch of 10.8 um, which are the block's supply pins.
+The six pairs below the notch run from x = 2.16 to 205.2 um, and the six pairs above it from x = 2.16 to 123.416 um.
 Vertical M7 straps at a pitch of 5.4 um join them to the M6 mesh (2.7 um) and the M5 mesh, because M6 and M8 are both horizontal.
-The top is expected to feed the M8 straps from its own vertical M9 straps, at a pitch of 43.2 um and at x = 21.6 + 43.2 k um in the block's coordinates.
-Static IR drop is judged with one feed point wherever such a top strap crosses a block strap of the same net, at x = 21.6, 64.8 and 108.0 um on every strap and also at 151.2 and 194.4 um on the six pairs below the notch (48 points for ``VDD`` and 48 for ``VSS``, listed in the sign-off configuration).
-Each feed point stands for the via array where the two straps cross, with the top's M9 taken as ideal.
-The block's own drop is designed to stay under 2% of the supply, so that about 1% of the 3% limit is left for the top's M9 straps and bumps.
-A top with fewer or narrower M9 straps than this must be analysed again, since the drop grows with the distance between feed points.
-Fed on every other M8 pair only (24 points a net), the block's drop rises to about 2.6%.
 
-Clocks and timing
------------------
+The top is expected to feed the M8 straps from its own vertical M9 straps at a pitch of 43.2 um, at x = 21.6 + 43.2 k um in the block's coordinates.
+Static IR drop is judged with one feed point wherever such a top strap crosses a block strap of the same net, at x = 21.6, 64.8 and 108.0 um on every strap and also at 151.2 and 194.4 um on the six pairs below the notch.
+That gives 48 points for ``VDD`` and 48 for ``VSS``, listed in the sign-off configuration, each at the centre of its strap (``VDD`` at y = 8.16 + 10.8 k um, ``VSS`` 2 um lower).
+Each feed point stands for the via array where the two straps cross, with the top's M9 taken as ideal.
+
+.. list-table:: Static IR drop with these feed points (run 4, sign-off)
+   :header-rows: 1
+
+   * - rail
+     - drop
+     - worst instance
+   * - ``VDD``
+     - 1.63%, 11.4 mV
+     - ``u_tx_path.lanes[2].predistorter/table_1.macro``
+   * - ``VSS``
+     - 1.64%, 11.5 mV
+     - ``u_tx_path.lanes[3].predistorter/table_1.macro``
+
+The block's drop is designed to stay under 2% of the supply, so that about 1% of the 3% limit is left for the top's M9 straps and bumps.
+A top with fewer or narrower M9 straps than this must be analysed again, since the drop grows with the distance between feed points.
+Fed at only the 24 points of every other M8 pair, the grid gave 2.41% and 2.60% on the placed database of the run in the record "Power grid for the LUT macros".
+The drop rests on the macro power assumed for IR analysis (1.2 mW for each 64x28 macro, 1.8 mW for each 64x64 macro and 2.5 mW for each 128x64 macro), so it is an estimate.
+
+Clocks
+------
 
 Each functional clock passes a clock multiplexer right after its port (``u_*_clock_mux``), which selects ``scan_clk`` in scan mode.
-The port budgets of the interface table in the specification count from the mean clock arrival at the port registers, except the observation inputs, which are timed against the ``obs_clk`` pin.
-The constraints are ``constraints/func.sdc`` and ``constraints/shift.sdc``, both built on ``constraints/holtite_dpd.sdc``.
-Every path between clocks is bounded by a commented ``set_max_delay -ignore_clock_latency`` of one core period, with no hold check.
+Each domain has its own tree from its multiplexer, so the clocks share no buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - mode
+   * - ``core``
+     - ``core_clk``
+     - 947 ps (1.056 GHz)
+     - functional
+   * - ``obs``
+     - ``obs_clk``
+     - 947 ps, asynchronous to ``core``
+     - functional
+   * - ``enc``
+     - ``enc_clk``
+     - 4 ns
+     - functional
+   * - ``cfg``
+     - ``cfg_clk``
+     - 10 ns
+     - functional
+   * - ``scan``
+     - ``scan_clk``
+     - 10 ns, through all four multiplexers
+     - scan shift
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The top balances its clocks against the mean arrival at the block's registers, because every port budget except the observation inputs counts from it.
+The table gives the arrival at the register and macro clock pins, midway between early and late, from the clock port.
+``make views`` writes it to ``clock_insertion.txt``.
+
+.. list-table:: Clock arrival in ps (run 4)
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - clock pins
+     - earliest
+     - mean over registers
+     - latest
+   * - ``core``
+     - SS / TT / FF
+     - 7,470
+     - 274.0 / 206.3 / 167.9
+     - 303.1 / 234.7 / 199.6
+     - 336.9 / 258.7 / 219.3
+   * - ``obs``
+     - SS / TT / FF
+     - 175
+     - 140.3 / 102.3 / 81.7
+     - 169.8 / 130.1 / 110.0
+     - 173.7 / 133.7 / 113.8
+   * - ``enc``
+     - SS / TT / FF
+     - 1,074
+     - 193.9 / 148.2 / 124.6
+     - 201.8 / 154.5 / 130.3
+     - 214.0 / 164.7 / 139.8
+   * - ``cfg``
+     - SS / TT / FF
+     - 94
+     - 150.0 / 113.9 / 95.6
+     - 153.5 / 116.8 / 98.1
+     - 157.4 / 119.7 / 100.4
+   * - ``scan``
+     - SS / TT / FF
+     - 8,813
+     - 181.5 / 133.2 / 107.7
+     - 310.4 / 234.3 / 194.4
+     - 358.1 / 269.3 / 223.6
+
+The earliest ``core`` pins are the scheduled macro clock pins, which are clocked 30 ps early on purpose.
+The ``scan`` figures span all four trees, since ``scan_clk`` reaches every register in shift mode.
+
+Port registers
+~~~~~~~~~~~~~~
+
+The registers on port paths lie close to the mean arrival of their clock, so a budget that counts from the mean holds for every bit of a bus.
+
+.. list-table:: Port registers furthest from the mean arrival (run 4, sign-off)
+   :header-rows: 1
+
+   * - clock
+     - port registers
+     - SS
+     - TT
+     - FF
+     - allowed
+   * - ``core``
+     - 81
+     - 22.4 ps
+     - 18.8 ps
+     - 17.2 ps
+     - 47.4 ps
+   * - ``obs``
+     - 65
+     - 5.2 ps
+     - 5.2 ps
+     - 5.4 ps
+     - 47.4 ps
+   * - ``enc``
+     - 1,062
+     - 12.2 ps
+     - 10.1 ps
+     - 9.5 ps
+     - 200 ps
+   * - ``cfg``
+     - 79
+     - 4.0 ps
+     - 2.9 ps
+     - 2.6 ps
+     - 500 ps
+   * - ``scan``
+     - 8,797
+     - 128.9 ps
+     - 101.2 ps
+     - 86.7 ps
+     - 500 ps
+
+Skew schedule
+~~~~~~~~~~~~~
+
+The ``core`` tree has an insertion delay of at most 350 ps and a skew of at most 80 ps among its unscheduled registers, at the slow and at the fast corner.
+A few groups of clock pins are scheduled away from the mean on purpose.
+An offset is measured from the mean arrival at the unscheduled register and macro clock pins of the same clock, and every member of a group must lie within 15 ps of plan at SS and at FF.
+
+The clock tree stage builds each offset at SS on estimated wires to the value in the column "built at SS", which is the plan divided by 0.775, because a buffered offset at FF is about 0.55 of its value at SS.
+The ECO stage then tunes every branch and loop buffer on the extracted wires toward the plan itself at both corners.
+``make views`` measures every member on the routed layout with the flow's extraction and writes the table to ``skew_schedule.txt``, and each member's offsets to ``checks/skew_members.txt``.
+
+.. list-table:: Achieved skew schedule in ps (run 4)
+   :header-rows: 1
+
+   * - group
+     - clock
+     - members
+     - planned
+     - built at SS
+     - SS earliest / latest
+     - SS worst error
+     - FF earliest / latest
+     - FF worst error
+   * - ``lane_tables``
+     - ``core``
+     - 8
+     - -30
+     - -39
+     - -28.0 / -23.8
+     - +6.2
+     - -28.3 / -23.4
+     - +6.6
+   * - ``input_capture``
+     - ``core``
+     - 2
+     - -30
+     - -39
+     - -28.6 / -25.8
+     - +4.2
+     - -31.4 / -29.6
+     - -1.4
+   * - ``master_tables``
+     - ``core``
+     - 4
+     - -30
+     - -39
+     - -28.3 / -26.2
+     - +3.8
+     - -29.8 / -28.1
+     - +1.9
+   * - ``observation_read``
+     - ``core``
+     - 1
+     - -30
+     - -39
+     - -28.1
+     - +1.9
+     - -29.8
+     - +0.2
+   * - ``observation_write``
+     - ``obs``
+     - 1
+     - -30
+     - -39
+     - -29.5
+     - +0.5
+     - -28.4
+     - +1.6
+   * - ``lms_loop``
+     - ``core``
+     - 112
+     - +25
+     - +32
+     - +26.5 / +34.2
+     - +9.2
+     - +14.6 / +20.1
+     - -10.4
+
+The groups' pins are the lane table macros' ``clk``, the input capture macros' ``clk``, both clocks of the master macros, the observation capture macro's ``rclk`` and ``wclk``, and the ``CLK`` pins of ``master_write_data_*`` and ``gain_old_*`` in the LMS loop.
+The means behind the offsets are 302.7 ps at SS and 199.3 ps at FF for ``core`` and 169.8 ps and 110.0 ps for ``obs``.
+The offsets lie inside the block and ask nothing of the top.
+
+Timing at the ports
+-------------------
+
+The budgets come from the interface table of the specification.
+Each counts from the mean clock arrival at the registers of its clock, except the observation inputs, which are timed against the ``obs_clk`` pin because the ADC forwards that clock with the data.
+
+.. list-table:: Functional mode budgets
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - clock, counted from
+     - delay outside the block, max / min
+     - load or driver
+   * - ``dac_i``, ``dac_q``, ``dac_valid``
+     - out
+     - ``core``, mean arrival
+     - 340 ps / 0
+     - 4 fF
+   * - ``obs_i``, ``obs_q``, ``obs_valid``
+     - in
+     - ``obs``, ``obs_clk`` pin
+     - 425 ps / 0
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``enc_tdata``, ``enc_tvalid``, ``enc_tlast``
+     - in
+     - ``enc``, mean arrival
+     - 2.0 ns / 0
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``enc_tready``
+     - out
+     - ``enc``, mean arrival
+     - 2.0 ns / 0
+     - 10 fF
+   * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
+     - in
+     - ``cfg``, mean arrival
+     - 5.0 ns / 0
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``cfg_rdata``, ``cfg_ack``
+     - out
+     - ``cfg``, mean arrival
+     - 5.0 ns / 0
+     - 10 fF
+
+In scan shift every input but the clocks and ``scan_mode`` has an input delay of 4.0 ns against the mean arrival of ``scan``, every output an output delay of 4.0 ns, and every output a load of 10 fF.
+``scan_mode`` is held by case analysis in both modes, and ``scan_en`` and ``scan_in`` are held low in functional mode.
+Every input, clock ports included, is driven by ``BUFx4_ASAP7_75t_R``.
+Setup uncertainty is 28 ps and hold uncertainty 8 ps on every clock.
+
+Paths between clocks are bounded by ``set_max_delay -ignore_clock_latency`` of one core period (947 ps) with no hold check, because every crossing passes a two-flop synchronizer or carries a word that a synchronized control signal qualifies.
+
+Resets
+------
+
+Each clock domain has its own active-low reset, which may be asserted asynchronously and is released through a two-flop synchronizer in its domain.
+Resets may be asserted together, in any order and at any point of a transfer.
+Each must stay low for its minimum time, which covers four cycles of the slowest clock that shares a crossing with the domain, because the far end of a crossing learns of a reset two or three of its own cycles after it is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - path bound from the port
+   * - ``core_rst_n``
+     - 40 ns (4 cycles of ``cfg_clk``)
+     - 947 ps
+   * - ``obs_rst_n``
+     - 4 ``obs_clk`` cycles
+     - 947 ps
+   * - ``enc_rst_n``
+     - 4 ``enc_clk`` cycles
+     - 4.0 ns
+   * - ``cfg_rst_n``
+     - 4 ``cfg_clk`` cycles
+     - 10 ns
+
+Each reset port must reach its synchronizer within one period of its own clock, which the constraints state as ``set_max_delay -ignore_clock_latency`` with no hold check.
+The minimum times assume that the clocks run while a reset is low, since the synchronizers and the crossing handshakes clear only on clock edges.
+After a release, each affected crossing reopens within 16 cycles of the slower of its two clocks, and no port accepts a transfer while the logic behind it is in reset.
+In scan mode every reset synchronizer passes its port's reset directly.
+
+Scan
+----
+
+Full scan replaces every flip-flop but the reset synchronizers' with a scan flip-flop.
+Sixteen chains, none mixing clock domains, shift from ``scan_in[k]`` to ``scan_out[k]`` on the rising edge of ``scan_clk`` while ``scan_mode`` and ``scan_en`` are high.
+``scan_out`` is low while ``scan_mode`` is low.
+The scan flip-flops have only an inverted output, so a chain of odd length delivers the inverse of what was shifted in.
+
+.. list-table:: Scan chains (run 4)
+   :header-rows: 1
+
+   * - chains
+     - domain
+     - length
+     - inverted at ``scan_out``
+   * - 0 to 10
+     - ``core``
+     - 621 each
+     - yes
+   * - 11
+     - ``core``
+     - 622
+     - no
+   * - 12, 13
+     - ``enc``
+     - 536 each
+     - no
+   * - 14
+     - ``obs``
+     - 172
+     - no
+   * - 15
+     - ``cfg``
+     - 92
+     - no
+
+The 16 chains hold 8,789 flip-flops.
+The order of every chain is written by the flow to ``build/flow/scan_chains.txt``, one line a flip-flop with its position and whether it holds the inverse of the value at ``scan_in``.
 
 Hand-off views
 --------------
@@ -83,36 +489,71 @@ The GDS is ``build/flow/final.gds`` from ``make gds``.
    * - ``holtite_dpd_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - parasitics, from ``extract_parasitics``
      - one RC corner, named after the cell corner
-   * - ``holtite_dpd_func.sdc``, ``holtite_dpd_shift.sdc``
+   * - ``holtite_dpd_func_SS.sdc`` and the five other pairs of mode and corner
      - constraints, from ``write_sdc``
-     - functional and scan shift, port budgets placed at SS
+     - functional and scan shift, each at SS, TT and FF
+   * - ``clock_insertion.txt``
+     - clock arrival at the register and macro clock pins, and the registers that the budgets count from
+     - SS, TT and FF, both modes
+   * - ``skew_schedule.txt``
+     - achieved offsets of every skew schedule group against plan
+     - SS and FF, functional mode
    * - ``skew_schedule_SS.txt``, ``skew_schedule_FF.txt``
-     - achieved offsets of every skew schedule group, from the clock check
+     - clock check report, with the verdict on each offset
      - SS and FF, functional mode
 
-The abstract's size is the bounding box of the outline, 207.36 by 129.60 um.
-Signal pins are on M3 and M4, and ``VDD`` and ``VSS`` are the M8 straps.
-Obstructions follow the block's own shapes, so M9 stays free over the block for the top's supply straps.
-The database keeps the notch as reserved obstructions on every layer, and these are left out of the abstract, because the notch belongs to the top.
-LEF can describe a notched outline only with an overlap layer, which the ASAP7 technology LEF does not define, so a top placer sees the whole box as the block.
-Cells that the top places in the notch must be allowed inside the block's box.
+Constraints
+~~~~~~~~~~~
+
+The hand-off SDC is the committed constraints of a mode as the sign-off timed them, written by the timer after the clock tree is built and read back in a new session.
+It differs from ``constraints/func.sdc`` and ``constraints/shift.sdc`` as follows:
+
+* Every clock is propagated, where the committed files leave that to the session.
+* Every budget that counts from the mean arrival names one register's clock pin in ``-reference_pin``, the register nearest the mean that ``at_mean_arrival`` picks. The file therefore needs no helper script.
+* That register differs from corner to corner, as the sign-off picks it in a session of each corner, so there is one file for each mode and corner. Each register lies within 0.5 ps of its corner's mean (run 4).
+* Loops and bus patterns are expanded bit by bit, and exceptions that share a value are merged. The comments with the reasons for each exception stay in the committed files.
+* Times are in ps and capacitances in fF, the units of the ASAP7 Liberty, with no ``set_units`` line. A session whose first library uses ns must scale the file.
+
+In run 4 each written file held the same constraints as the sign-off's own record of the committed ones at that mode and corner, line for line once ns were converted to ps.
+The driving cell on every input and the output loads stand for the top and are kept as signed off.
+A top that times the block in context replaces them with its own drivers and wires.
+
+Timing model
+~~~~~~~~~~~~
 
 Each timing model is written in an OpenROAD session of its own, with only that corner's libraries and parasitics loaded, because a model written with several corners loaded takes clock-to-output times from the wrong corner.
 It is written from ``constraints/func.sdc`` with the clocks propagated and with every ``set_driving_cell`` removed in a run-time copy, because the driving cell of a clock port would otherwise be counted into every arc, on top of the driver that the top provides.
-The clock insertion delay of each clock port is held in ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which the top's timer adds only where the clock is propagated.
-The scan ports have no arcs, because scan shift is not modelled.
-``VDD`` and ``VSS`` appear in the Liberty as input pins without arcs.
 
-The kit's extraction rules hold one process corner, so the three SPEF files have the same resistance and capacitance and differ only in their date line.
-The corners differ in the cell libraries only, and via resistance is not extracted.
+.. list-table::
+   :header-rows: 1
 
-Each mode's SDC is written after the clock tree is built (``::clock_tree_built`` set), from the committed constraints, with the SS parasitics.
-The port budgets count from the register that ``at_mean_arrival`` picks at SS, and the written file names that register's clock pin in ``-reference_pin``.
+   * - in the model
+     - left out
+   * - setup and hold at every functional input against its clock, setup only at the four reset ports
+     - scan shift, so the ``scan_*`` ports have no arcs
+   * - clock to output at ``dac_*``, ``enc_tready``, ``cfg_rdata`` and ``cfg_ack``
+     - paths inside the block, crossings included
+   * - insertion delay of the four functional clocks, in ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which the top's timer adds only where the clock is propagated
+     - the early arrival of the earliest path at an output
+   * - ``VDD`` and ``VSS`` as input pins without arcs
+     - signal integrity and power
 
-The timing model has one table an arc, for the late path.
+The model has one table an arc, for the late path.
 At an output it therefore gives the early arrival of the latest path, not of the earliest one, and hold at the top on the block's outputs reads optimistic.
-On the routed layout checked, the early arrival from the model was 32 ps later than the block's own at ``dac_valid`` at FF, and up to 164 ps later at ``enc_tready`` at SS.
+In run 4 the early arrival from the model was 29.6 ps later than the block's own at ``dac_valid`` at FF, and 198.4 ps later at ``enc_tready`` at SS.
 Hold on paths from the block's outputs must be timed flat at the top, from the netlist and the SPEF, and not from the timing model.
+In run 4 the model's late ``core_clk`` to ``dac_valid`` arc was also 10.1, 8.9 and 8.4 ps shorter than the block's own at SS, TT and FF, more than the 2% that the views check allows, and its cause is open.
+The DAC interface should therefore be timed flat as well until a model passes that check.
+
+Estimates
+~~~~~~~~~
+
+The SRAM macros have a typical Liberty view only, which serves at every corner with a derate of 10% early and late.
+Every figure that includes a macro path is therefore an estimate: the setup and hold slacks of the macro paths, the skew schedule's macro members and the insertion delays measured at macro clock pins, the timing models' arcs through the macros, and the IR drop and power, which rest on the assumed macro power.
+The kit's extraction rules hold one process corner, so the three SPEF files have the same resistance and capacitance and differ only in their date line, and via resistance is not extracted.
+
+Checks
+~~~~~~
 
 .. list-table:: Checks of ``make views``
    :header-rows: 1
@@ -128,7 +569,7 @@ Hold on paths from the block's outputs must be timed flat at the top, from the n
    * - parasitics
      - ``read_spef`` reads each file back. ``report_parasitic_annotation`` may list only drivers whose net has no load, and no net may be annotated in part.
    * - constraints
-     - Each written SDC is read again in a new session. Its clocks, ``check_setup`` report, worst paths per group and worst slacks must equal those of the committed constraints.
+     - Each written SDC is read again in a new session at its corner. Its clocks, ``check_setup`` report, worst paths per group and worst slacks must equal those of the committed constraints.
    * - skew schedule
      - ``scripts/clock_check.tcl`` runs on the SPEF above. A missed offset is reported in the file and does not stop the target.
 
