@@ -2,7 +2,7 @@ Holtite-DPD integration notes
 =============================
 
 Holtite-DPD is delivered as one flat hard block, ``holtite_dpd``, for the transceiver top.
-It contains about 55,000 standard cells and 13 SRAM macros in ASAP7 and has five clocks (``core``, ``obs``, ``enc``, ``cfg`` and ``scan``) in two modes, functional and scan shift.
+It contains about 55,000 synthesized standard cells and 13 SRAM macros in ASAP7 and has five clocks (``core``, ``obs``, ``enc``, ``cfg`` and ``scan``) in two modes, functional and scan shift.
 Ports and registers are described in the interface document and the function in the specification.
 
 Figures marked run 4 come from the routed layout of run 4 (the flow of commit bc2b90d), which the sign-off command passed.
@@ -219,7 +219,8 @@ The ``scan`` figures span all four trees, since ``scan_clk`` reaches every regis
 Port registers
 ~~~~~~~~~~~~~~
 
-The registers on port paths lie close to the mean arrival of their clock, so a budget that counts from the mean holds for every bit of a bus.
+The block meets every budget with each port register's own clock arrival, so the budgets hold bit by bit.
+The table gives, for each clock, the port register furthest from the mean arrival, which bounds how much clock skew alone spreads the timing of one bus.
 
 .. list-table:: Port registers furthest from the mean arrival (run 4, sign-off)
    :header-rows: 1
