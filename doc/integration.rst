@@ -342,7 +342,7 @@ The ECO stage then tunes every branch and loop buffer on the extracted wires tow
 
 The groups' pins are the lane table macros' ``clk``, the input capture macros' ``clk``, both clocks of the master macros, the observation capture macro's ``rclk`` and ``wclk``, and the ``CLK`` pins of ``master_write_data_*`` and ``gain_old_*`` in the LMS loop.
 The means behind the offsets are 302.7 ps at SS and 199.3 ps at FF for ``core`` and 169.8 ps and 110.0 ps for ``obs``.
-The skew of ``core`` over its unscheduled sinks was 43.9 ps at SS and 34.1 ps at FF, and the clock check of the views found the same worst member errors in its own session of each corner.
+The skew of ``core`` over its unscheduled sinks was 43.9 ps at SS and 34.1 ps at FF, and the clock check (``scripts/clock_check.tcl``), run on the same SPEF in a session of each corner, found the same worst member errors.
 The offsets lie inside the block and ask nothing of the top.
 
 Timing at the ports
