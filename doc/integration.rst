@@ -571,7 +571,7 @@ Checks
    * - parasitics
      - ``read_spef`` reads each file back. ``report_parasitic_annotation`` may list only drivers whose net has no load, and no net may be annotated in part.
    * - constraints
-     - Each written SDC is read again in a new session at its corner. Its clocks, ``check_setup`` report, worst paths per group and worst slacks must equal those of the committed constraints.
+     - Each written SDC is read again in a new session at its corner. Its clocks, ``check_setup`` report, worst paths per group, worst slacks, and the early and late arrival at every input and slack at every output must equal those of the committed constraints.
    * - skew schedule
      - ``scripts/clock_check.tcl`` runs on the SPEF above. A missed offset is reported in the file and does not stop the target.
 
