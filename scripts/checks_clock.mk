@@ -8,8 +8,7 @@ CLOCK_DB ?= $(BUILD)/final.odb
 CELL_DB ?= $(BUILD)/final.odb
 CLOCK_CORNERS ?= SS FF
 CLOCK_SCHEDULE ?= constraints/skew_schedule.tsv
-# the flow's own extraction of the final wires, whose clock-net names match the database (the sign-off SPEF's do not)
-CLOCK_SPEF ?= $(BUILD)/final.spef
+CLOCK_SIGNOFF ?= build/signoff/$(TOP)
 
 # OpenROAD's banner and messages stay in the log, the figures go to the report
 CHECK_NOISE := ^(\[(INFO|WARNING) |OpenROAD |Features included|This program is licensed|Components of this program)
@@ -21,7 +20,7 @@ clock-check: $(CLOCK_DB) scripts/clock_check.tcl $(CLOCK_SCHEDULE)
 	@mkdir -p $(CHECKS_DIR)
 	@status=0; \
 	for corner in $(CLOCK_CORNERS); do \
-	  CLOCK_CORNER=$$corner CLOCK_DB=$(CLOCK_DB) CLOCK_SCHEDULE=$(CLOCK_SCHEDULE) CLOCK_SPEF=$(CLOCK_SPEF) \
+	  CLOCK_CORNER=$$corner CLOCK_DB=$(CLOCK_DB) CLOCK_SCHEDULE=$(CLOCK_SCHEDULE) CLOCK_SIGNOFF=$(CLOCK_SIGNOFF) \
 	    $(OPENROAD) scripts/clock_check.tcl > $(CHECKS_DIR)/clock_check_$$corner.log 2>&1 || status=1; \
 	  grep -v -E '$(CHECK_NOISE)' $(CHECKS_DIR)/clock_check_$$corner.log > $(CHECKS_DIR)/clock_check_$$corner.txt; \
 	  grep -E '^(PASS|FAIL|parasitics|note|clock_check|Error)' $(CHECKS_DIR)/clock_check_$$corner.txt; \
@@ -35,3 +34,4 @@ cell-mix: $(CELL_DB) scripts/cell_mix.tcl
 	grep -v -E '$(CHECK_NOISE)' $(CHECKS_DIR)/cell_mix.log > $(CHECKS_DIR)/cell_mix.txt; \
 	cat $(CHECKS_DIR)/cell_mix.txt; \
 	exit $$status
+

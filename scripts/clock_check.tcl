@@ -69,56 +69,44 @@ foreach line [lrange $lines 1 end] {
 }
 if {![dict size $groups]} { stop "$schedule_file holds no group" }
 
+# parasitics: the views' own SPEF when given, else the sign-off extraction on the database that sign-off
+# exported from this layout, since the export renames the tree builder's escaped slashes and only its
+# names match that SPEF
+set spef_file [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
+set layout_file $db_file
+if {$spef_file eq ""} {
+  set signoff_dir [expr {[info exists ::env(CLOCK_SIGNOFF)] ? $::env(CLOCK_SIGNOFF) : "build/signoff/holtite_dpd"}]
+  set spef_file $signoff_dir/parasitics/$corner.spef
+  set layout_file $signoff_dir/layout/final.odb
+  set run_report $signoff_dir/report.json
+  foreach file [list $run_report $layout_file $spef_file] {
+    if {![file readable $file]} { stop "no file $file, so sign-off has not extracted this layout" }
+  }
+  set handle [open $run_report]
+  set inputs [read $handle]
+  close $handle
+  set digest [lindex [exec sha256sum $db_file] 0]
+  if {[string first "\"$digest\"" $inputs] < 0} {
+    stop "$run_report does not list $db_file among its inputs, so its parasitics are of another layout"
+  }
+}
+if {![file readable $spef_file]} { stop "no file $spef_file" }
+
 # one corner a session, so that the corners' clock latencies never mix
 set ::env(FLOW_CORNERS) $corner
-read_db $db_file
+read_db $layout_file
 read_timing
-set block [ord::get_db_block]
 
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 if {[info commands ::clock_arrival::latencies] eq ""} { stop "$sdc_file does not source /opt/signoff/sdc.tcl" }
 
-# parasitics: the sign-off extraction if that run read this very database, else the layout's own
-set spef_dir [expr {[info exists ::env(CLOCK_SPEF_DIR)] ? $::env(CLOCK_SPEF_DIR) : "build/signoff/holtite_dpd/parasitics"}]
-set spef_file [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : "$spef_dir/$corner.spef"}]
-if {[info exists ::env(CLOCK_SPEF)] && ![file readable $spef_file]} { stop "no file $spef_file" }
-set spef_matches [info exists ::env(CLOCK_SPEF)]
-set run_report [file join [file dirname $spef_dir] report.json]
-if {!$spef_matches && [file readable $spef_file] && [file readable $run_report]} {
-  set handle [open $run_report]
-  set spef_matches [expr {[string first [lindex [exec sha256sum $db_file] 0] [read $handle]] >= 0}]
-  close $handle
-}
-if {!$spef_matches && [file readable $spef_file]} { puts "note: $spef_file comes from another database and is not read" }
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
-if {$spef_matches} {
-  # flat names hold slashes, so the extraction may name another divider
-  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef_file] 1]
-  read_spef $spef_file
-  sta::set_path_divider /
-  puts "parasitics: $spef_file"
-} elseif {$routed} {
-  # the extraction reaches the timer only through a file
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  close [file tempfile extracted .spef]
-  write_spef $extracted
-  read_spef $extracted
-  file delete $extracted
-  puts "parasitics: extracted from the routed wires with the platform's rules (no via resistance)"
-} else {
-  set_flow_rc
-  estimate_parasitics -placement
-  puts "parasitics: placement estimate (database not routed)"
-}
+# flat names hold slashes, so the extraction may name another divider
+sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef_file] 1]
+read_spef $spef_file
+sta::set_path_divider /
+puts "parasitics: $spef_file on $layout_file"
 
 # a parasitics file of another layout leaves clock nets bare, with warnings only
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
