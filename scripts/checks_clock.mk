@@ -9,11 +9,13 @@ CELL_DB ?= $(BUILD)/final.odb
 CLOCK_CORNERS ?= SS FF
 CLOCK_SCHEDULE ?= constraints/skew_schedule.tsv
 CLOCK_SIGNOFF ?= build/signoff/$(TOP)
+PATH_DB ?= $(BUILD)/final.odb
+PATH_SPEF ?= $(BUILD)/final.spef
 
 # OpenROAD's banner and messages stay in the log, the figures go to the report
 CHECK_NOISE := ^(\[(INFO|WARNING) |OpenROAD |Features included|This program is licensed|Components of this program)
 
-.PHONY: clock-check cell-mix
+.PHONY: clock-check cell-mix path-classes
 
 # one session for each corner, so that the corners' clock latencies never mix; every corner runs before the verdict
 clock-check: $(CLOCK_DB) scripts/clock_check.tcl $(CLOCK_SCHEDULE)
@@ -35,3 +37,19 @@ cell-mix: $(CELL_DB) scripts/cell_mix.tcl
 	cat $(CHECKS_DIR)/cell_mix.txt; \
 	exit $$status
 
+# worst path of each class, setup at SS and hold at FF in both modes, one session for each corner and mode
+path-classes: $(PATH_DB) $(PATH_SPEF) scripts/path_classes.tcl $(CLOCK_SCHEDULE)
+	@mkdir -p $(CHECKS_DIR) && rm -f $(CHECKS_DIR)/path_classes*.tsv
+	@status=0; \
+	for corner in SS FF; do \
+	  for mode in func shift; do \
+	    PATH_MODE=$$mode PATH_CORNER=$$corner PATH_DB=$(PATH_DB) PATH_SPEF=$(PATH_SPEF) PATH_SCHEDULE=$(CLOCK_SCHEDULE) \
+	      PATH_TABLE=$(CHECKS_DIR)/path_classes_$${mode}_$$corner.tsv \
+	      $(OPENROAD) scripts/path_classes.tcl > $(CHECKS_DIR)/path_classes_$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep -v -E '$(CHECK_NOISE)' $(CHECKS_DIR)/path_classes_$${mode}_$$corner.log > $(CHECKS_DIR)/path_classes_$${mode}_$$corner.txt; \
+	    sed -n '/^parasitics/,/^$$/p' $(CHECKS_DIR)/path_classes_$${mode}_$$corner.txt; \
+	    grep -E '^(FAIL cannot run|path_classes|Error)' $(CHECKS_DIR)/path_classes_$${mode}_$$corner.txt; \
+	  done; \
+	done; \
+	cat $(CHECKS_DIR)/path_classes_*_*.tsv 2> /dev/null | awk 'NR == 1 || $$1 != "mode"' > $(CHECKS_DIR)/path_classes.tsv; \
+	exit $$status
