@@ -111,9 +111,7 @@ foreach line [lrange [split $annotation \n] 1 end] {
 if {[llength $bare]} { stop "[llength $bare] nets have no parasitics in $spef_file, such as the one driven by [lindex $bare 0]" }
 puts "parasitics: $spef_file on $db_file"
 
-# clock arrival at every register clock pin, midway between early and late, and each clock's mean over the
-# unscheduled pins, from which the schedule counts its offsets
-# Groups are matched by pin alone, so that shift mode, where scan drives every tree, shows them too.
+# schedule group of a pin, matched by name alone, so that shift mode, where scan drives every tree, shows them too
 proc planned {name} {
   foreach entry $::schedule {
     lassign $entry group clock patterns planned
@@ -123,6 +121,9 @@ proc planned {name} {
   }
   return {}
 }
+
+# clock arrival at every register clock pin, midway between early and late, and each clock's mean over the
+# unscheduled pins, from which the schedule counts its offsets
 set sum {}
 set count {}
 dict for {clock pins} [::clock_arrival::latencies {}] {
@@ -181,11 +182,6 @@ proc depth {end} {
   return [list $logic $cells]
 }
 
-proc objects {kind patterns} {
-  if {$kind eq "clocks"} { return [get_clocks -quiet $patterns] }
-  return [get_$kind -quiet $patterns]
-}
-
 # one line of the table and the path report; a later search frees the path, so it is read at once
 proc describe {end} {
   sta::redirect_string_begin
@@ -216,7 +212,7 @@ foreach {class modes checks filters} $classes {
   foreach filter $filters {
     set arguments {}
     foreach {option kind patterns} $filter {
-      set found [objects $kind $patterns]
+      set found [get_$kind -quiet $patterns]
       if {![llength $found]} { lappend empty "$option $kind $patterns" }
       lappend arguments $option $found
     }
