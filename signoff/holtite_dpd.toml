@@ -136,3 +136,50 @@ reason = "observation delay, loaded when a run starts, before its trigger toggle
 scheme = "qualified"
 from = ["u_adapter.observation.done_error"]
 reason = "gap error, written with the done toggle and held until the next one, and taken on the core side after the synchronized done"
+
+# The own checks are called with the flow's outputs marked old (make -o), or the view check directly as the views
+# target calls it, because the copy's content stamps would otherwise rebuild the layout before the check.
+[[fault]]
+name = "macro_off_track"
+build = "openroad -no_init -exit -threads 1 tests/faults/macro_off_track.tcl"
+command = "make -o build/flow/place.odb NUM_THREADS=1 check-floorplan"
+says = "pins off the M4 tracks"
+needs = ["build/flow/place.odb", "build/flow/scan_chains.txt"]
+
+[[fault]]
+name = "scan_chain_cut"
+build = "openroad -no_init -exit -threads 1 tests/faults/cut_scan_chain.tcl"
+command = "make -o build/flow/final.odb scan-shift"
+says = "chain 3: broken after 300 flops"
+needs = ["build/flow/final.odb", "build/flow/scan_chains.txt"]
+
+[[fault]]
+name = "reset_sync_without_clear"
+build = "python3 -B tests/faults/reset_sync_without_clear.py"
+command = "make -o build/flow/synth.v four-state"
+says = "dac_valid is X or Z"
+needs = ["build/flow/synth.v"]
+
+[[fault]]
+name = "lms_offset_moved"
+patch = "tests/faults/lms_offset_moved.patch"
+command = "make -o build/flow/final.odb NUM_THREADS=1 clock-check"
+says = "FAIL offset lms_loop"
+needs = ["build/flow/final.odb", "build/flow/final.spef"]
+
+[[fault]]
+name = "extra_hold_buffers"
+build = "openroad -no_init -exit -threads 1 tests/faults/extra_hold_buffers.tcl"
+command = "make -o build/flow/final.odb NUM_THREADS=1 cell-mix"
+says = "FAIL hold buffers"
+needs = ["build/flow/final.odb"]
+
+# The view check reads the views of make views, and passes only once the timing model's open item is closed.
+[[fault]]
+name = "optimistic_model_arc"
+build = "python3 -B tests/faults/optimistic_arc.py"
+command = "BUILD=build/flow TOP=holtite_dpd openroad -no_init -exit -threads 1 flow/views_check.tcl"
+says = "FAIL liberty SS: enc_clk to enc_tready"
+release = true
+needs = ["build/flow/views/holtite_dpd.lef", "build/flow/views/holtite_dpd.v", "build/flow/views/holtite_dpd_SS.lib",
+         "build/flow/views/holtite_dpd_TT.lib", "build/flow/views/holtite_dpd_FF.lib"]

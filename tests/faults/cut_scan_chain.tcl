@@ -1,0 +1,28 @@
+# deliberate test bug: the scan input of one flop of chain 3 is left open in a copy of the final database,
+# as an ECO does when it removes the buffer that fed it
+set database build/flow/final.odb
+read_db $database
+set block [ord::get_db_block]
+
+# flop 300 of chain 3 in the stitch list
+set handle [open build/flow/scan_chains.txt]
+set chain ""
+set name ""
+while {[gets $handle line] >= 0} {
+  if {[regexp {^chain (\d+) } $line -> chain]} continue
+  if {$chain == 3 && [regexp {^300 \d (\S+)$} $line -> name]} break
+}
+close $handle
+set inst [$block findInst $name]
+if {$name eq "" || $inst eq "NULL"} {
+  puts "fault: flop 300 of chain 3 not found"
+  exit 1
+}
+
+set pin [$inst findITerm SI]
+puts "fault: [$inst getName] SI cut from [[$pin getNet] getName]"
+$pin disconnect
+
+# written beside the database and then renamed, so that no other link to the file sees the change
+write_db $database.fault
+file rename -force $database.fault $database
