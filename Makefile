@@ -24,7 +24,7 @@ ECO_INPUTS := flow/setup.tcl flow/eco.tcl flow/eco_shift.tcl flow/skew.tcl const
 FINAL_INPUTS := flow/setup.tcl flow/final.tcl flow/report.tcl flow/stream.py constraints/holtite_dpd.sdc constraints/func.sdc
 VIEWS_INPUTS := flow/setup.tcl flow/skew.tcl flow/views.tcl flow/views_sdc.tcl flow/views_schedule.tcl flow/views_lef.tcl flow/views_check.tcl scripts/clock_check.tcl constraints/holtite_dpd.sdc constraints/func.sdc constraints/shift.sdc constraints/skew_schedule.tsv
 
-.PHONY: own-checks formal ci model-test function synth floorplan place ci-place early check-floorplan picture final-picture cts global-route route eco final gds views signoff clean-flow FORCE
+.PHONY: own-checks formal ci model-test function synth floorplan place ci-place early check-floorplan picture final-picture cts global-route route eco final gds views signoff signoff-run clean-flow FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -187,10 +187,13 @@ function:
 
 ci-place: place check-floorplan early
 
-# full sign-off from the routed layout, then the project's own checks of what it does not measure
+# The own checks and the views come before the sign-off run, because it compares the committed views with the built
+# ones and plants its faults in copies of both. The goals run in this order, each one after any failure before it.
 signoff: $(BUILD)/final.gds
+	$(MAKE) -j1 -k own-checks views signoff-run
+
+signoff-run:
 	signoff run signoff/$(TOP).toml -j $(NUM_THREADS) --out build/signoff/$(TOP)
-	$(MAKE) -k own-checks views
 
 own-checks: scan-shift four-state clock-check cell-mix
 

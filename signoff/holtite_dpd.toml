@@ -137,44 +137,46 @@ scheme = "qualified"
 from = ["u_adapter.observation.done_error"]
 reason = "gap error, written with the done toggle and held until the next one, and taken on the core side after the synchronized done"
 
-# The own checks are called with the flow's outputs marked old (make -o), or the view check directly as the views
-# target calls it, because the copy's content stamps would otherwise rebuild the layout before the check.
+# Each own check runs with the flow's outputs marked old (make -o), so that the copy's content stamps cannot rebuild the
+# layout first. The caller's make flags are cleared and the build folder is named relative to the copy, because make
+# signoff exports both and an absolute folder would send the check to the original build.
 [[fault]]
 name = "macro_off_track"
 build = "openroad -no_init -exit -threads 1 tests/faults/macro_off_track.tcl"
-command = "make -o build/flow/place.odb NUM_THREADS=1 check-floorplan"
+command = "MAKEFLAGS= make -o build/flow/place.odb BUILD=build/flow NUM_THREADS=1 check-floorplan"
 says = "pins off the M4 tracks"
 needs = ["build/flow/place.odb", "build/flow/scan_chains.txt"]
 
 [[fault]]
 name = "scan_chain_cut"
 build = "openroad -no_init -exit -threads 1 tests/faults/cut_scan_chain.tcl"
-command = "make -o build/flow/final.odb scan-shift"
+command = "MAKEFLAGS= make -o build/flow/final.odb BUILD=build/flow NUM_THREADS=1 scan-shift"
 says = "chain 3: broken after 300 flops"
 needs = ["build/flow/final.odb", "build/flow/scan_chains.txt"]
 
 [[fault]]
 name = "reset_sync_without_clear"
 build = "python3 -B tests/faults/reset_sync_without_clear.py"
-command = "make -o build/flow/synth.v four-state"
+command = "MAKEFLAGS= make -o build/flow/synth.v BUILD=build/flow NUM_THREADS=1 four-state"
 says = "dac_valid is X or Z"
 needs = ["build/flow/synth.v"]
 
 [[fault]]
 name = "lms_offset_moved"
 patch = "tests/faults/lms_offset_moved.patch"
-command = "make -o build/flow/final.odb NUM_THREADS=1 clock-check"
+command = "MAKEFLAGS= make -o build/flow/final.odb BUILD=build/flow NUM_THREADS=1 clock-check"
 says = "FAIL offset lms_loop"
 needs = ["build/flow/final.odb", "build/flow/final.spef"]
 
 [[fault]]
 name = "extra_hold_buffers"
 build = "openroad -no_init -exit -threads 1 tests/faults/extra_hold_buffers.tcl"
-command = "make -o build/flow/final.odb NUM_THREADS=1 cell-mix"
+command = "MAKEFLAGS= make -o build/flow/final.odb BUILD=build/flow NUM_THREADS=1 cell-mix"
 says = "FAIL hold buffers"
 needs = ["build/flow/final.odb"]
 
-# The view check reads the views of make views, and passes only once the timing model's open item is closed.
+# The view check is called as the views target calls it. It reads the views that make views wrote, and passes only
+# once the timing model's open item is closed.
 [[fault]]
 name = "optimistic_model_arc"
 build = "python3 -B tests/faults/optimistic_arc.py"
