@@ -51,6 +51,7 @@ Clock-pin slew is at most 35.5 ps at TT (60 allowed), and the router and the kit
 | `tests/cases/` | bench vectors written by `model/gen_cases.py` |
 | `tests/formal/` | proof of the crossing reset handshake |
 | `tests/scan/` | damaged netlists that the scan shift check must reject |
+| `tests/faults/` | damaged copies of the build, one for each own check, planted by the sign-off run |
 | `constraints/` | SDC for the `func` and `shift` modes, and the skew schedule |
 | `flow/` | synthesis, scan, floorplan, pins, power grid, placement, shift-mode repair, clock tree, routing, ECO, stream and hand-off view scripts |
 | `scripts/` | the project's own checks and the layout picture |
@@ -71,7 +72,8 @@ The test command, which CI runs, is:
 It runs the model's self-checks, the proof of the crossing reset handshake, `signoff run signoff/holtite_dpd.toml --only lock,design,bench,mutants,coverage`, the flow through global placement, the floorplan and scan check, and `signoff run --early` on the placed database.
 Build results go to `build/`, which may be a link to a cache folder.
 
-`make signoff` builds the flow to the GDS (`make gds`: clock tree, global and detailed routing, the ECO stage, filler, stream), runs the full `signoff run`, and then the project's own checks of what the command does not measure (`make own-checks`) and the hand-off views (`make views`: abstract LEF, Liberty models and SPEF at SS, TT and FF, the SDC of both modes, the netlist and the achieved skew schedule, each read back):
+`make signoff` builds the flow to the GDS (`make gds`: clock tree, global and detailed routing, the ECO stage, filler, stream), runs the project's own checks of what the sign-off command does not measure (`make own-checks`) and the hand-off views (`make views`: abstract LEF, Liberty models and SPEF at SS, TT and FF, the SDC of both modes, the netlist and the achieved skew schedule, each read back), and last the full `signoff run`, which reads the views.
+The own checks are:
 
 | target | checks |
 |---|---|
@@ -80,6 +82,10 @@ Build results go to `build/`, which may be a link to a cache folder.
 | `make clock-check` | core skew and insertion delay, and every skew-schedule offset against plan, at SS and at FF |
 | `make cell-mix` | hold-buffer area against standard-cell area, and the share of SLVT cells |
 | `make check-floorplan` | starting utilization, keep-outs, pin sides, macro orientation and M4 track alignment, chains, routing layers |
+
+Every step of `make signoff` runs even when one before it failed.
+The sign-off run plants the faults of `signoff/holtite_dpd.toml` in copies of the project and its build, and each own check and the view check must pass on the clean copy and fail on its damaged one.
+The view check's fault runs only with `--release`, because the view check passes only once the timing model's open item is closed.
 
 The constraints set no clock-path slew limit, so no own clock-slew check is needed; the sign-off command's clock check holds clock-pin slew at the typical corner.
 The flow repairs each mode with its own constraints in a session of its own (`flow/shift.tcl` after placement and after the clock tree, `flow/eco_shift.tcl` after routing), because this OpenROAD's multi-mode analysis gave port and clock arrivals that disagreed with single-mode analysis of the same database.
