@@ -148,6 +148,13 @@ says = "pins off the M4 tracks"
 needs = ["build/flow/place.odb", "build/flow/scan_chains.txt"]
 
 [[fault]]
+name = "placed_scan_chain_cut"
+build = "FAULT_DB=build/flow/place.odb openroad -no_init -exit -threads 1 tests/faults/cut_scan_chain.tcl"
+command = "MAKEFLAGS= make -o build/flow/place.odb BUILD=build/flow NUM_THREADS=1 check-floorplan"
+says = "chain 3 splits or breaks after 300 flops"
+needs = ["build/flow/place.odb", "build/flow/scan_chains.txt"]
+
+[[fault]]
 name = "scan_chain_cut"
 build = "openroad -no_init -exit -threads 1 tests/faults/cut_scan_chain.tcl"
 command = "MAKEFLAGS= make -o build/flow/final.odb BUILD=build/flow NUM_THREADS=1 scan-shift"

@@ -1,6 +1,6 @@
-# deliberate test bug: the scan input of one flop of chain 3 is left open in a copy of the final database,
-# as an ECO does when it removes the buffer that fed it
-set database build/flow/final.odb
+# deliberate test bug: the scan input of one flop of chain 3 is left open in a copy of the database, as a stitch or
+# an ECO leaves it when it drops the connection (FAULT_DB names the placed database instead of the final one)
+set database [expr {[info exists ::env(FAULT_DB)] ? $::env(FAULT_DB) : "build/flow/final.odb"}]
 read_db $database
 set block [ord::get_db_block]
 
