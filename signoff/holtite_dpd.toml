@@ -182,6 +182,13 @@ command = "MAKEFLAGS= make -o build/flow/final.odb BUILD=build/flow NUM_THREADS=
 says = "FAIL hold buffers"
 needs = ["build/flow/final.odb"]
 
+[[fault]]
+name = "slvt_everywhere"
+build = "openroad -no_init -exit -threads 1 tests/faults/slvt_swap.tcl"
+command = "MAKEFLAGS= make -o build/flow/final.odb BUILD=build/flow NUM_THREADS=1 cell-mix"
+says = "FAIL SLVT"
+needs = ["build/flow/final.odb"]
+
 # The view check is called as the views target calls it. It reads the views that make views wrote, and passes only
 # once the timing model's open item is closed.
 [[fault]]
