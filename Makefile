@@ -187,10 +187,11 @@ function:
 
 ci-place: place check-floorplan early
 
-# The own checks and the views come before the sign-off run, because it compares the committed views with the built
-# ones and plants its faults in copies of both. The goals run in this order, each one after any failure before it.
+# The views come before the sign-off run, which compares the committed views with the built ones and plants faults in
+# copies of them, and the own checks after it, since the clock check reads its extraction. The goals run in this
+# order, each one after any failure before it.
 signoff: $(BUILD)/final.gds
-	$(MAKE) -j1 -k own-checks views signoff-run
+	$(MAKE) -j1 -k views signoff-run own-checks
 
 signoff-run:
 	signoff run signoff/$(TOP).toml -j $(NUM_THREADS) --out build/signoff/$(TOP)

@@ -137,9 +137,9 @@ scheme = "qualified"
 from = ["u_adapter.observation.done_error"]
 reason = "gap error, written with the done toggle and held until the next one, and taken on the core side after the synchronized done"
 
-# Each own check runs with the flow's outputs marked old (make -o), so that the copy's content stamps cannot rebuild the
-# layout first. The caller's make flags are cleared and the build folder is named relative to the copy, because make
-# signoff exports both and an absolute folder would send the check to the original build.
+# An own check called through make has the flow's outputs marked old (make -o), so that the copy's content stamps cannot
+# rebuild the layout first. The caller's make flags are cleared and the build folder is named relative to the copy,
+# because make signoff exports both and an absolute folder would send the check to the original build.
 [[fault]]
 name = "macro_off_track"
 build = "openroad -no_init -exit -threads 1 tests/faults/macro_off_track.tcl"
@@ -168,12 +168,14 @@ command = "MAKEFLAGS= make -o build/flow/synth.v BUILD=build/flow NUM_THREADS=1 
 says = "dac_valid is X or Z"
 needs = ["build/flow/synth.v"]
 
+# The clock check is called as make views calls it, on the views' extraction at each corner, because make clock-check
+# reads the report of a finished sign-off run, which the run planting the faults has not yet written.
 [[fault]]
 name = "lms_offset_moved"
 patch = "tests/faults/lms_offset_moved.patch"
-command = "MAKEFLAGS= make -o build/flow/final.odb BUILD=build/flow NUM_THREADS=1 clock-check"
+command = "CLOCK_CORNER=SS CLOCK_DB=build/flow/final.odb CLOCK_SPEF=build/flow/views/holtite_dpd_SS.spef openroad -no_init -exit -threads 1 scripts/clock_check.tcl && CLOCK_CORNER=FF CLOCK_DB=build/flow/final.odb CLOCK_SPEF=build/flow/views/holtite_dpd_FF.spef openroad -no_init -exit -threads 1 scripts/clock_check.tcl"
 says = "FAIL offset lms_loop"
-needs = ["build/flow/final.odb", "build/flow/final.spef"]
+needs = ["build/flow/final.odb", "build/flow/views/holtite_dpd_SS.spef", "build/flow/views/holtite_dpd_FF.spef"]
 
 [[fault]]
 name = "extra_hold_buffers"

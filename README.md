@@ -72,8 +72,7 @@ The test command, which CI runs, is:
 It runs the model's self-checks, the proof of the crossing reset handshake, `signoff run signoff/holtite_dpd.toml --only lock,design,bench,mutants,coverage`, the flow through global placement, the floorplan and scan check, and `signoff run --early` on the placed database.
 Build results go to `build/`, which may be a link to a cache folder.
 
-`make signoff` builds the flow to the GDS (`make gds`: clock tree, global and detailed routing, the ECO stage, filler, stream), runs the project's own checks of what the sign-off command does not measure (`make own-checks`) and the hand-off views (`make views`: abstract LEF, Liberty models and SPEF at SS, TT and FF, the SDC of both modes, the netlist and the achieved skew schedule, each read back), and last the full `signoff run`, which reads the views.
-The own checks are:
+`make signoff` builds the flow to the GDS (`make gds`: clock tree, global and detailed routing, the ECO stage, filler, stream) and the hand-off views (`make views`: abstract LEF, Liberty models and SPEF at SS, TT and FF, the SDC of both modes, the netlist and the achieved skew schedule, each read back), runs the full `signoff run`, which reads the views, and last the project's own checks of what the sign-off command does not measure (`make own-checks`), since the clock check reads the extraction of that run:
 
 | target | checks |
 |---|---|
