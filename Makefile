@@ -115,9 +115,9 @@ views: $(VIEWS)/views.done
 
 $(VIEWS)/views.done: $(BUILD)/views.hash $(BUILD)/final.odb
 	@rm -rf $(VIEWS) && mkdir -p $(VIEWS)/model $(VIEWS)/checks
-	sed '/^set_driving_cell/d' constraints/holtite_dpd.sdc > $(VIEWS)/model/holtite_dpd.sdc
+	sed -e '/^set_driving_cell/d' -e '/^ *set_load/d' constraints/holtite_dpd.sdc > $(VIEWS)/model/holtite_dpd.sdc
 	sed 's|constraints/holtite_dpd.sdc|$(VIEWS)/model/holtite_dpd.sdc|' constraints/func.sdc > $(VIEWS)/model/func.sdc
-	@! grep -q set_driving_cell $(VIEWS)/model/holtite_dpd.sdc && grep -q '$(VIEWS)/model/holtite_dpd.sdc' $(VIEWS)/model/func.sdc
+	@! grep -q -E 'set_driving_cell|set_load' $(VIEWS)/model/holtite_dpd.sdc && grep -q '$(VIEWS)/model/holtite_dpd.sdc' $(VIEWS)/model/func.sdc
 	cp $(BUILD)/final.v $(VIEWS)/$(TOP).v
 	$(OPENROAD) flow/views_lef.tcl > $(VIEWS)/checks/lef.log 2>&1 || (tail -20 $(VIEWS)/checks/lef.log; exit 1)
 	@for corner in SS TT FF; do \

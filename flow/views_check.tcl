@@ -95,9 +95,11 @@ judge [expr {$strap_count && $landed == $strap_count}] "abstract: $landed of $st
 # netlist ports, bit by bit, against the abstract
 set handle [open $views/$top.v]
 set netlist_ports {}
+set declarations {}
 while {[gets $handle line] >= 0} {
   if {[regexp {^\s*(wire|endmodule)\M} $line]} break
   if {![regexp {^\s*(input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*(\S+)\s*;} $line -> direction high low name]} continue
+  lappend declarations [list $direction [expr {$high eq "" ? "" : "\[$high:$low\] "}] $name]
   if {$high eq ""} {
     lappend netlist_ports $name
   } else {
@@ -122,59 +124,124 @@ foreach corner $corners {
   judge [expr {![llength $missing]}] "liberty $corner: [llength $lib_pins] pins, $arcs timing arc sets, [llength $missing] abstract pins missing"
 }
 
-# one clock-to-output arc of each clock's port registers, against the block's own timing at that corner
+# every port arc of the four interfaces, timed through each corner's model on a wrapper, against the block's own figures
 # The block's figures come from the session that wrote the model, which loaded the routed layout and its parasitics.
-set arcs {}
+set classes {dac {dac_*} obs {obs_*} enc {enc_*} cfg {cfg_*}}
+set block_figures {}
+set clock_of {}
+set load_of {}
 foreach corner $corners {
   set handle [open $views/checks/block_arcs_$corner.txt]
   foreach line [split [string trim [read $handle]] \n] {
-    lassign $line port clock_port load late early
-    dict set arcs $port [list $clock_port $load]
-    dict set block_times $corner $port [list $late $early]
+    if {[lindex $line 0] eq "output"} {
+      lassign $line kind port clock_port load late early
+      dict set load_of $port $load
+      dict set block_figures $corner output $port [list $late $early]
+    } else {
+      lassign $line kind port edge clock_port margin span
+      dict set block_figures $corner $kind [list $port $edge] [list $margin $span]
+    }
+    dict set clock_of $port $clock_port
   }
   close $handle
 }
 set handle [open $views/checks/arc_top.v w]
-set ports [concat [lsort -unique [lmap {port value} $arcs { lindex $value 0 }]] [dict keys $arcs]]
-puts $handle "module arc_top ([join $ports {, }]);"
-foreach {port value} $arcs { puts $handle "  input [lindex $value 0];" }
-foreach port [dict keys $arcs] { puts $handle "  output $port;" }
-puts $handle "  $top u_block ([join [lmap port $ports { format ".%s(%s)" $port $port }] {, }]);"
+set clock_ports [lsort -unique [dict values $clock_of]]
+puts $handle "module arc_top ([join [lmap declaration $declarations { lindex $declaration 2 }] {, }]);"
+foreach declaration $declarations { puts $handle [format "  %s %s%s;" {*}$declaration] }
+puts $handle "  $top u_block ([join [lmap declaration $declarations { format ".%s(%s)" [lindex $declaration 2] [lindex $declaration 2] }] {, }]);"
 puts $handle "endmodule"
 close $handle
 read_verilog $views/checks/arc_top.v
 link_design arc_top
 
-foreach {port value} $arcs {
-  lassign $value clock_port load
-  if {![llength [get_clocks -quiet $clock_port]]} { create_clock -name $clock_port -period 1000 [get_ports $clock_port] }
-  set_load $load [get_ports $port]
-  set_output_delay 0 -clock $clock_port [get_ports $port]
+foreach clock_port $clock_ports { create_clock -name $clock_port -period 1000 [get_ports $clock_port] }
+dict for {port clock_port} $clock_of {
+  if {[dict exists $load_of $port]} {
+    set_load [dict get $load_of $port] [get_ports $port]
+    set_output_delay 0 -clock $clock_port [get_ports $port]
+  } else {
+    set_input_delay 0 -clock $clock_port [get_ports $port]
+  }
 }
-# the model holds each clock's insertion delay as its own arc, which only a propagated clock adds
+# clocks propagated, as the top times them
 set_propagated_clock [all_clocks]
 
-# A model may be pessimistic, but not optimistic for setup by more than 2% of the block's arrival, since it lumps the
-# port net into its load table. Each corner's model must also lie nearest its own corner's block, which a model written
-# with several corners loaded misses. It keeps one table an arc, the late one, so its early arrival is reported only.
+# figures of the model, defined as write_timing_model defines them
+proc model_margin {port edge kind corner} {
+  set side [expr {$kind eq "setup" ? "max" : "min"}]
+  set path_end [lindex [find_timing_paths -${edge}_from [get_ports $port] -path_delay $side -corner $corner] 0]
+  if {$path_end eq "" || ![$path_end is_check]} { return "" }
+  set points [get_property $path_end points]
+  set data [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+  set latency [sta::time_sta_ui [$path_end target_clk_delay]]
+  set check [sta::time_sta_ui [$path_end margin]]
+  return [expr {$side eq "max" ? $data - $latency + $check : $latency - $data + $check}]
+}
+
+proc model_arrival {port side corner} {
+  set path [lindex [find_timing_paths -path_delay $side -corner $corner -to [get_ports $port]] 0]
+  if {$path eq ""} { return "" }
+  return [get_property [lindex [get_property $path points] end] arrival]
+}
+
+# Each rule covers every pin of a class and is reported at the pin with the least room. A clock-to-output arc may
+# undercut the block's late arrival by 2%, since the model lumps the port net into its load table, and a setup arc may
+# undercut the block's margin by 2% of the data and clock delays that it lumps. A hold arc may undercut the block's
+# margin by rounding only, because a hold miss hidden at the top can't be mended by a slower clock. Late figures must
+# also lie nearest the block's at the model's own corner, which a model written with several corners loaded misses.
+# The model keeps one table an arc, the late one, so the early arrival at an output is reported only.
 set tolerance 0.02
+set rounding 0.5
 foreach corner $corners {
-  foreach port [dict keys $arcs] {
-    set model_times {}
-    foreach side {max min} {
-      set path [lindex [find_timing_paths -path_delay $side -corner $corner -to [get_ports $port]] 0]
-      lappend model_times [get_property [lindex [get_property $path points] end] arrival]
+  dict for {class pattern} $classes {
+    foreach kind {output setup hold} {
+      if {![dict exists $block_figures $corner $kind]} continue
+      set checked 0
+      set worst {}
+      set missing {}
+      set far 0
+      dict for {key figures} [dict get $block_figures $corner $kind] {
+        set port [lindex $key 0]
+        if {![string match $pattern $port]} continue
+        incr checked
+        if {$kind eq "output"} {
+          lassign $figures block block_early
+          set model [model_arrival $port max $corner]
+          set model_early [model_arrival $port min $corner]
+          set allowed [expr {$tolerance * $block}]
+        } else {
+          lassign $figures block span
+          set model [model_margin $port [lindex $key 1] $kind $corner]
+          set allowed [expr {$kind eq "setup" ? $tolerance * $span : $rounding}]
+        }
+        if {$model eq ""} {
+          lappend missing $key
+          continue
+        }
+        set room [expr {$model - $block + $allowed}]
+        if {$kind ne "hold"} {
+          set nearest [lindex [lsort -real -index 1 [lmap other $corners {
+            if {![dict exists $block_figures $other $kind $key]} continue
+            list $other [expr {abs($model - [lindex [dict get $block_figures $other $kind $key] 0])}]
+          }]] 0 0]
+          if {$nearest ne $corner} { incr far }
+        }
+        if {![llength $worst] || $room < [lindex $worst 0]} {
+          set worst [list $room $key $model $block [expr {$kind eq "output" ? $model_early - $block_early : ""}]]
+        }
+      }
+      if {!$checked} continue
+      lassign $worst room key model block early_offset
+      set label [dict get {output "clock to output" setup "setup" hold "hold"} $kind]
+      judge [expr {![llength $missing] && $room >= 0 && !$far}] [format \
+        "liberty %s: %s %s, %d arc%s, %d missing, %d nearer another corner, least room at %s %s: model %.1f ps, block %.1f" \
+        $corner $class $label $checked [expr {$checked == 1 ? "" : "s"}] [llength $missing] $far [join $key " "] [dict get $clock_of [lindex $key 0]] $model $block]
+      if {$kind eq "output"} {
+        puts [format "note: liberty %s: %s early arrival %.1f ps later in the model than in the block, so hold at the top reads optimistic there" \
+          $corner [lindex $key 0] $early_offset]
+      }
     }
-    lassign $model_times model_late model_early
-    lassign [dict get $block_times $corner $port] block_late block_early
-    set nearest [lindex [lsort -real -index 1 [lmap other $corners {
-      list $other [expr {abs($model_late - [lindex [dict get $block_times $other $port] 0])}]
-    }]] 0 0]
-    judge [expr {$model_late >= (1.0 - $tolerance) * $block_late && $nearest eq $corner}] \
-      [format "liberty %s: %s to %s late %.1f ps, block %.1f, nearest the block at %s" \
-        $corner [lindex [dict get $arcs $port] 0] $port $model_late $block_late $nearest]
-    puts [format "note: liberty %s: %s early %.1f ps, block %.1f, so hold at the top reads %.1f ps optimistic there" \
-      $corner $port $model_early $block_early [expr {$model_early - $block_early}]]
   }
 }
 
