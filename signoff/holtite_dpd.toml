@@ -136,3 +136,12 @@ reason = "observation delay, loaded when a run starts, before its trigger toggle
 scheme = "qualified"
 from = ["u_adapter.observation.done_error"]
 reason = "gap error, written with the done toggle and held until the next one, and taken on the core side after the synchronized done"
+
+# hand-off views from make views, committed for the transceiver top
+[[rebuilt]]
+committed = "views/holtite_dpd.lef"
+built = "build/flow/views/holtite_dpd.lef"
+
+[[rebuilt]]
+committed = "views/holtite_dpd_*.lib"
+built = "build/flow/views/holtite_dpd_*.lib"
