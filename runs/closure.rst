@@ -163,3 +163,62 @@ The project's own checks on run 4:
 The clock check cannot map the sign-off SPEF's clock-net names, as in the first full run, so it read ``final.spef``, the flow's own extraction of the same wires with the platform's rules.
 The timing-model miss stands in the pending list; its cause has not been found.
 Not run on this layout: CI's clean-clone run (it ran on commit bc2b90d's flow, 18.5 minutes, passing, before this layout existed) and the views' own clock check, which the failing view check stopped.
+
+Timing model
+------------
+
+The ``core_clk`` to ``dac_valid`` arc of run 4's models was short of the block for two reasons, which partly cancelled on the other outputs.
+``write_timing_model`` sets the SDC's ``set_timing_derate`` aside by design, so every arc was nominal.
+The SS model written after the derates had been removed was the same to the last digit, and the block reaches ``dac_valid`` in 425.6 ps without them against 446.9 ps with them.
+The model also counted the output load twice.
+The command sets ``set_load`` aside too, but the arrivals it starts from kept the SDC's 4 fF, because the reduced network of a port net keeps the load it was first timed with, and the table then adds the top's load.
+Written from an SDC without ``set_load``, the ``dac_valid`` table at SS dropped by 11.5 ps at every index:
+
+.. code-block:: text
+
+   with set_load 4     values("428.90881,433.07727,440.69583,455.51761,484.89822,543.50610,660.62280");
+   without set_load    values("417.39835,421.56677,429.18536,444.00711,473.38779,531.99554,649.11230");
+
+At ``dac_valid`` the second count of 4 fF added 11.5 ps where the derate takes 21.3 ps, so the arc read 10 ps short.
+At ``cfg_ack`` and ``enc_tready`` the 10 fF load added 30 to 35 ps, which covered the derate, so those arcs passed.
+Without loads and derates the model and the block agree within 0.3 ps at ``dac_valid`` (425.3 against 425.6 ps at 4.29 fF), so the clock branch, the scheduled delay buffers, the port buffer and the clock's slew play no part.
+
+The model SDC now leaves out ``set_load`` as well as ``set_driving_cell``.
+After ``write_timing_model``, ``flow/views.tcl`` sets every register check to the block's derated margin from that input, and scales every clock-to-output table by the derated arrival over the table's value at the port's own wire load.
+The top must therefore not derate the model again.
+The setup arcs of the four reset inputs keep their nominal values, because the block bounds those paths with ``set_max_delay`` without clock latency and has no figure of the same kind.
+
+The view check now covers every pin of the four interfaces at SS, TT and FF, in functional mode: the clock-to-output arcs of ``dac_*``, ``enc_tready``, ``cfg_rdata`` and ``cfg_ack``, and the setup and hold arcs of both edges at every ``obs_*``, ``enc_*`` and ``cfg_*`` input.
+A clock-to-output arc may read up to 2% under the block's arrival and a setup arc up to 2% of the delays that it lumps, while a hold arc may read under the block's margin by 0.5 ps of rounding only.
+Run 4's models fail the extended check on every class, hold included (``obs_i[29]`` at SS reads -211.7 ps against the block's -183.9 ps).
+A copy of the new SS model with one hold value of ``cfg_wdata[29]`` lowered by 1 ps failed on that arc alone.
+
+.. list-table:: Late clock-to-output arrival at the constraints' loads (ps)
+   :header-rows: 1
+
+   * - arc
+     - corner
+     - block
+     - run 4 model
+     - new model
+   * - ``core_clk`` to ``dac_valid``
+     - SS / TT / FF
+     - 446.9 / 342.7 / 287.5
+     - 436.8 / 333.8 / 279.1
+     - 446.6 / 342.4 / 287.2
+   * - ``cfg_clk`` to ``cfg_ack``
+     - SS / TT / FF
+     - 446.4 / 314.3 / 242.2
+     - 458.8 / 320.4 / 244.9
+     - 445.2 / 313.1 / 241.0
+   * - ``enc_clk`` to ``enc_tready``
+     - SS / TT / FF
+     - 566.9 / 413.8 / 330.1
+     - 562.6 / 408.3 / 325.0
+     - 563.1 / 409.4 / 324.7
+
+The arc nearest the limit is ``enc_tready`` at FF, 1.65% under the block.
+Its port net carries 4.9 fF of wire and 19 ps of wire delay at SS, and the model's load table holds only the port buffer's delay, not the resistance of that wire.
+The model keeps one table an arc, so an output's early arrival stays the late one, and hold at the top on the block's outputs still needs flat timing.
+Scan shift is not modelled.
+The committed views under ``views/`` are run 4's and must be written again from the layout that is signed off.
