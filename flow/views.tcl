@@ -90,6 +90,17 @@ foreach port [get_ports *] {
 }
 set input_figures {}
 foreach name $data_inputs { dict set input_figures $name [input_margins [get_ports $name]] }
+
+# A reset port is bounded by set_max_delay without clock latency, which gives no margin of the model's kind. Its setup
+# figure is found with the port's exceptions set aside and an input delay on its own clock for the moment. It has no
+# hold check, as in the SDC.
+foreach name [lsearch -all -inline $data_inputs *_rst_n] {
+  set clock [get_clocks [string range $name 0 end-6]]
+  unset_path_exceptions -from [get_ports $name]
+  set_input_delay 0 -clock $clock [get_ports $name]
+  dict set input_figures $name [dict filter [input_margins [get_ports $name]] key {setup *}]
+  unset_input_delay -clock $clock [get_ports $name]
+}
 set derated_arrivals {}
 foreach name $outputs {
   foreach edge {rise fall} {
@@ -152,8 +163,7 @@ set handle [open $model_file w]
 puts -nonewline $handle [join $model_lines \n]
 close $handle
 puts "views: $model_file written, $set_checks register checks at their derated margin, $scaled_tables clock-to-output tables scaled to the derated arrival"
-# Reset ports are bounded by set_max_delay without clock latency, so they have no setup figure of the same kind.
-puts "views: [llength $kept_checks] checks left as written[expr {[llength $kept_checks] ? ", such as [lindex $kept_checks 0]" : ""}]"
+if {[llength $kept_checks]} { error "no derated figure for [llength $kept_checks] register checks of the model, such as [lindex $kept_checks 0]" }
 
 # the block's own figures at the functional port loads, for the model to be checked against
 # Parasitics are read again, because the reduced port nets keep the load they were first timed with. The input figures
@@ -176,7 +186,6 @@ foreach name $outputs {
   puts $handle [format "output %s %s %.2f %.2f %.2f" $name $clock_port $load [tcl::mathfunc::max {*}[lsearch -all -inline -not -exact $late ""]] $early]
 }
 foreach name $data_inputs {
-  if {[regexp {_rst_n$} $name]} continue
   dict for {key value} [dict get $input_figures $name] {
     lassign $key kind edge
     lassign $value clock margin span

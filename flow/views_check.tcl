@@ -124,9 +124,9 @@ foreach corner $corners {
   judge [expr {![llength $missing]}] "liberty $corner: [llength $lib_pins] pins, $arcs timing arc sets, [llength $missing] abstract pins missing"
 }
 
-# every port arc of the four interfaces, timed through each corner's model on a wrapper, against the block's own figures
+# every port arc of the four interfaces and the resets, timed through each corner's model on a wrapper, against the block's own figures
 # The block's figures come from the session that wrote the model, which loaded the routed layout and its parasitics.
-set classes {dac {dac_*} obs {obs_*} enc {enc_*} cfg {cfg_*}}
+set classes {dac {dac_*} obs {obs_*} enc {enc_*} cfg {cfg_*} reset {*_rst_n}}
 set block_figures {}
 set clock_of {}
 set load_of {}
@@ -203,7 +203,7 @@ foreach corner $corners {
       set far 0
       dict for {key figures} [dict get $block_figures $corner $kind] {
         set port [lindex $key 0]
-        if {![string match $pattern $port]} continue
+        if {![string match $pattern $port] || ($class ne "reset" && [string match *_rst_n $port])} continue
         incr checked
         if {$kind eq "output"} {
           lassign $figures block block_early
