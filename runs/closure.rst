@@ -186,9 +186,9 @@ Without loads and derates the model and the block agree within 0.3 ps at ``dac_v
 The model SDC now leaves out ``set_load`` as well as ``set_driving_cell``.
 After ``write_timing_model``, ``flow/views.tcl`` sets every register check to the block's derated margin from that input, and scales every clock-to-output table by the derated arrival over the table's value at the port's own wire load.
 The top must therefore not derate the model again.
-The setup arcs of the four reset inputs keep their nominal values, because the block bounds those paths with ``set_max_delay`` without clock latency and has no figure of the same kind.
+The reset inputs are bounded by ``set_max_delay`` without clock latency, which gives no margin of the model's kind, so their setup margins are found with those exceptions set aside for the moment (``core_rst_n`` at SS: -86.9 ps derated, -110.6 ps as written by the command).
 
-The view check now covers every pin of the four interfaces at SS, TT and FF, in functional mode: the clock-to-output arcs of ``dac_*``, ``enc_tready``, ``cfg_rdata`` and ``cfg_ack``, and the setup and hold arcs of both edges at every ``obs_*``, ``enc_*`` and ``cfg_*`` input.
+The view check now covers every pin of the four interfaces at SS, TT and FF, in functional mode: the clock-to-output arcs of ``dac_*``, ``enc_tready``, ``cfg_rdata`` and ``cfg_ack``, the setup and hold arcs of both edges at every ``obs_*``, ``enc_*`` and ``cfg_*`` data input, and the setup arcs of the four reset inputs.
 A clock-to-output arc may read up to 2% under the block's arrival and a setup arc up to 2% of the delays that it lumps, while a hold arc may read under the block's margin by 0.5 ps of rounding only.
 Run 4's models fail the extended check on every class, hold included (``obs_i[29]`` at SS reads -211.7 ps against the block's -183.9 ps).
 A copy of the new SS model with one hold value of ``cfg_wdata[29]`` lowered by 1 ps failed on that arc alone.
