@@ -101,6 +101,7 @@ foreach name [lsearch -all -inline $data_inputs *_rst_n] {
   dict set input_figures $name [dict filter [input_margins [get_ports $name]] key {setup *}]
   unset_input_delay -clock $clock [get_ports $name]
 }
+
 set derated_arrivals {}
 foreach name $outputs {
   foreach edge {rise fall} {
