@@ -524,7 +524,10 @@ Timing model
 ~~~~~~~~~~~~
 
 Each timing model is written in an OpenROAD session of its own, with only that corner's libraries and parasitics loaded, because a model written with several corners loaded takes clock-to-output times from the wrong corner.
-It is written from ``constraints/func.sdc`` with the clocks propagated and with every ``set_driving_cell`` removed in a run-time copy, because the driving cell of a clock port would otherwise be counted into every arc, on top of the driver that the top provides.
+It is written from ``constraints/func.sdc`` with the clocks propagated, and with every ``set_driving_cell`` and ``set_load`` removed in a run-time copy.
+The driving cell of a clock port would otherwise be counted into every arc, on top of the driver that the top provides, and the output load would be counted once in the arrival and again in the load table.
+``write_timing_model`` leaves the SDC's on-chip variation out, so ``flow/views.tcl`` then sets every register check to the block's derated margin and scales each clock-to-output table to the block's derated arrival at the port's own wire load.
+The model therefore already carries the block's 5% derate, and the top must not derate it again.
 
 .. list-table::
    :header-rows: 1
@@ -535,7 +538,7 @@ It is written from ``constraints/func.sdc`` with the clocks propagated and with 
      - scan shift, so the ``scan_*`` ports have no arcs
    * - clock to output at ``dac_*``, ``enc_tready``, ``cfg_rdata`` and ``cfg_ack``
      - paths inside the block, crossings included
-   * - insertion delay of the four functional clocks, in ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which the top's timer adds only where the clock is propagated
+   * - insertion delay of the four functional clocks, in ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs for the top's clock tree builder. The clock-to-output, setup and hold arcs already contain it, and OpenSTA added nothing further on a wrapper with propagated clocks
      - the early arrival of the earliest path at an output
    * - ``VDD`` and ``VSS`` as input pins without arcs
      - signal integrity and power
@@ -544,9 +547,6 @@ The model has one table an arc, for the late path.
 At an output it therefore gives the early arrival of the latest path, not of the earliest one, and hold at the top on the block's outputs reads optimistic.
 In run 4 the early arrival from the model was 29.6 ps later than the block's own at ``dac_valid`` at FF, and 198.4 ps later at ``enc_tready`` at SS.
 Hold on paths from the block's outputs must be timed flat at the top, from the netlist and the SPEF, and not from the timing model.
-In run 4 the model's late ``core_clk`` to ``dac_valid`` arc was also 10.1, 8.9 and 8.4 ps shorter than the block's own at SS, TT and FF, more than the 2% that the views check allows, and its cause is open.
-The DAC interface should therefore be timed flat as well until a model passes that check.
-
 Estimates
 ~~~~~~~~~
 
@@ -567,7 +567,7 @@ Checks
    * - netlist
      - Every port, bit by bit, is a pin of the abstract, and the counts agree.
    * - timing model
-     - ``read_liberty`` reads each corner, and every pin of the abstract is a pin of the model. The arcs from ``core_clk`` to ``dac_valid``, ``cfg_clk`` to ``cfg_ack`` and ``enc_clk`` to ``enc_tready`` are timed on a wrapper with the block's loads. Each may not undercut the block's own late arrival at its corner by more than 2%, and must lie nearer that figure than the block's figure at any other corner.
+     - ``read_liberty`` reads each corner, and every pin of the abstract is a pin of the model. Every arc of the four interfaces is timed on a wrapper with the block's loads: clock to output at ``dac_*``, ``enc_tready``, ``cfg_rdata`` and ``cfg_ack``, setup and hold at both edges of every ``obs_*``, ``enc_*`` and ``cfg_*`` data input, and setup at the four reset inputs. A late arc may undercut the block by 2% (of the arrival, or of the delays that a setup arc lumps) and must lie nearest the block's own corner, and a hold arc may undercut the block's margin by 0.5 ps of rounding only.
    * - parasitics
      - ``read_spef`` reads each file back. ``report_parasitic_annotation`` may list only drivers whose net has no load, and no net may be annotated in part.
    * - constraints
