@@ -137,6 +137,15 @@ scheme = "qualified"
 from = ["u_adapter.observation.done_error"]
 reason = "gap error, written with the done toggle and held until the next one, and taken on the core side after the synchronized done"
 
+# hand-off views from make views, committed for the transceiver top
+[[rebuilt]]
+committed = "views/holtite_dpd.lef"
+built = "build/flow/views/holtite_dpd.lef"
+
+[[rebuilt]]
+committed = "views/holtite_dpd_*.lib"
+built = "build/flow/views/holtite_dpd_*.lib"
+
 # An own check called through make has the flow's outputs marked old (make -o), so that the copy's content stamps cannot
 # rebuild the layout first. The caller's make flags are cleared and the build folder is named relative to the copy,
 # because make signoff exports both and an absolute folder would send the check to the original build.
