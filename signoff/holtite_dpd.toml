@@ -200,13 +200,12 @@ command = "MAKEFLAGS= make -o build/flow/final.odb BUILD=build/flow NUM_THREADS=
 says = "FAIL SLVT"
 needs = ["build/flow/final.odb"]
 
-# The view check is called as the views target calls it. It reads the views that make views wrote, and passes only
-# once the timing model's open item is closed.
+# The view check is called as make views calls it, on the views that make signoff writes ahead of the sign-off run.
 [[fault]]
 name = "optimistic_model_arc"
 build = "python3 -B tests/faults/optimistic_arc.py"
 command = "BUILD=build/flow TOP=holtite_dpd openroad -no_init -exit -threads 1 flow/views_check.tcl"
-says = "FAIL liberty SS: enc_clk to enc_tready"
-release = true
+says = "FAIL liberty SS: enc clock to output"
 needs = ["build/flow/views/holtite_dpd.lef", "build/flow/views/holtite_dpd.v", "build/flow/views/holtite_dpd_SS.lib",
-         "build/flow/views/holtite_dpd_TT.lib", "build/flow/views/holtite_dpd_FF.lib"]
+         "build/flow/views/holtite_dpd_TT.lib", "build/flow/views/holtite_dpd_FF.lib", "build/flow/views/checks/block_arcs_SS.txt",
+         "build/flow/views/checks/block_arcs_TT.txt", "build/flow/views/checks/block_arcs_FF.txt"]

@@ -84,7 +84,6 @@ Build results go to `build/`, which may be a link to a cache folder.
 
 Every step of `make signoff` runs even when one before it failed.
 The sign-off run plants the faults of `signoff/holtite_dpd.toml` in copies of the project and its build, and each own check and the view check must pass on the clean copy and fail on its damaged one.
-The view check's fault runs only with `--release`, because the view check passes only once the timing model's open item is closed.
 
 The constraints set no clock-path slew limit, so no own clock-slew check is needed; the sign-off command's clock check holds clock-pin slew at the typical corner.
 The flow repairs each mode with its own constraints in a session of its own (`flow/shift.tcl` after placement and after the clock tree, `flow/eco_shift.tcl` after routing), because this OpenROAD's multi-mode analysis gave port and clock arrivals that disagreed with single-mode analysis of the same database.
