@@ -182,7 +182,7 @@ needs = ["build/flow/synth.v"]
 [[fault]]
 name = "lms_offset_moved"
 patch = "tests/faults/lms_offset_moved.patch"
-command = "CLOCK_CORNER=SS CLOCK_DB=build/flow/final.odb CLOCK_SPEF=build/flow/views/holtite_dpd_SS.spef openroad -no_init -exit -threads 1 scripts/clock_check.tcl && CLOCK_CORNER=FF CLOCK_DB=build/flow/final.odb CLOCK_SPEF=build/flow/views/holtite_dpd_FF.spef openroad -no_init -exit -threads 1 scripts/clock_check.tcl"
+command = "export NUM_THREADS=1 CLOCK_DB=build/flow/final.odb; CLOCK_CORNER=SS CLOCK_SPEF=build/flow/views/holtite_dpd_SS.spef openroad -no_init -exit -threads 1 scripts/clock_check.tcl && CLOCK_CORNER=FF CLOCK_SPEF=build/flow/views/holtite_dpd_FF.spef openroad -no_init -exit -threads 1 scripts/clock_check.tcl"
 says = "FAIL offset lms_loop"
 needs = ["build/flow/final.odb", "build/flow/views/holtite_dpd_SS.spef", "build/flow/views/holtite_dpd_FF.spef"]
 
@@ -204,7 +204,7 @@ needs = ["build/flow/final.odb"]
 [[fault]]
 name = "optimistic_model_arc"
 build = "python3 -B tests/faults/optimistic_arc.py"
-command = "BUILD=build/flow TOP=holtite_dpd openroad -no_init -exit -threads 1 flow/views_check.tcl"
+command = "BUILD=build/flow TOP=holtite_dpd NUM_THREADS=1 openroad -no_init -exit -threads 1 flow/views_check.tcl"
 says = "FAIL liberty SS: enc clock to output"
 needs = ["build/flow/views/holtite_dpd.lef", "build/flow/views/holtite_dpd.v", "build/flow/views/holtite_dpd_SS.lib",
          "build/flow/views/holtite_dpd_TT.lib", "build/flow/views/holtite_dpd_FF.lib", "build/flow/views/checks/block_arcs_SS.txt",
