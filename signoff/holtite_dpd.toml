@@ -145,3 +145,67 @@ built = "build/flow/views/holtite_dpd.lef"
 [[rebuilt]]
 committed = "views/holtite_dpd_*.lib"
 built = "build/flow/views/holtite_dpd_*.lib"
+
+# An own check called through make has the flow's outputs marked old (make -o), so that the copy's content stamps cannot
+# rebuild the layout first. The caller's make flags are cleared and the build folder is named relative to the copy,
+# because make signoff exports both and an absolute folder would send the check to the original build.
+[[fault]]
+name = "macro_off_track"
+build = "openroad -no_init -exit -threads 1 tests/faults/macro_off_track.tcl"
+command = "MAKEFLAGS= make -o build/flow/place.odb BUILD=build/flow NUM_THREADS=1 check-floorplan"
+says = "pins off the M4 tracks"
+needs = ["build/flow/place.odb", "build/flow/scan_chains.txt"]
+
+[[fault]]
+name = "placed_scan_chain_cut"
+build = "FAULT_DB=build/flow/place.odb openroad -no_init -exit -threads 1 tests/faults/cut_scan_chain.tcl"
+command = "MAKEFLAGS= make -o build/flow/place.odb BUILD=build/flow NUM_THREADS=1 check-floorplan"
+says = "chain 3 splits or breaks after 300 flops"
+needs = ["build/flow/place.odb", "build/flow/scan_chains.txt"]
+
+[[fault]]
+name = "scan_chain_cut"
+build = "openroad -no_init -exit -threads 1 tests/faults/cut_scan_chain.tcl"
+command = "MAKEFLAGS= make -o build/flow/final.odb BUILD=build/flow NUM_THREADS=1 scan-shift"
+says = "chain 3: broken after 300 flops"
+needs = ["build/flow/final.odb", "build/flow/scan_chains.txt"]
+
+[[fault]]
+name = "reset_sync_without_clear"
+build = "python3 -B tests/faults/reset_sync_without_clear.py"
+command = "MAKEFLAGS= make -o build/flow/synth.v BUILD=build/flow NUM_THREADS=1 four-state"
+says = "dac_valid is X or Z"
+needs = ["build/flow/synth.v"]
+
+# The clock check is called as make views calls it, on the views' extraction at each corner, because make clock-check
+# reads the report of a finished sign-off run, which the run planting the faults has not yet written.
+[[fault]]
+name = "lms_offset_moved"
+patch = "tests/faults/lms_offset_moved.patch"
+command = "export NUM_THREADS=1 CLOCK_DB=build/flow/final.odb; CLOCK_CORNER=SS CLOCK_SPEF=build/flow/views/holtite_dpd_SS.spef openroad -no_init -exit -threads 1 scripts/clock_check.tcl && CLOCK_CORNER=FF CLOCK_SPEF=build/flow/views/holtite_dpd_FF.spef openroad -no_init -exit -threads 1 scripts/clock_check.tcl"
+says = "FAIL offset lms_loop"
+needs = ["build/flow/final.odb", "build/flow/views/holtite_dpd_SS.spef", "build/flow/views/holtite_dpd_FF.spef"]
+
+[[fault]]
+name = "extra_hold_buffers"
+build = "openroad -no_init -exit -threads 1 tests/faults/extra_hold_buffers.tcl"
+command = "MAKEFLAGS= make -o build/flow/final.odb BUILD=build/flow NUM_THREADS=1 cell-mix"
+says = "FAIL hold buffers"
+needs = ["build/flow/final.odb"]
+
+[[fault]]
+name = "slvt_everywhere"
+build = "openroad -no_init -exit -threads 1 tests/faults/slvt_swap.tcl"
+command = "MAKEFLAGS= make -o build/flow/final.odb BUILD=build/flow NUM_THREADS=1 cell-mix"
+says = "FAIL SLVT"
+needs = ["build/flow/final.odb"]
+
+# The view check is called as make views calls it, on the views that make signoff writes ahead of the sign-off run.
+[[fault]]
+name = "optimistic_model_arc"
+build = "python3 -B tests/faults/optimistic_arc.py"
+command = "BUILD=build/flow TOP=holtite_dpd NUM_THREADS=1 openroad -no_init -exit -threads 1 flow/views_check.tcl"
+says = "FAIL liberty SS: enc clock to output"
+needs = ["build/flow/views/holtite_dpd.lef", "build/flow/views/holtite_dpd.v", "build/flow/views/holtite_dpd_SS.lib",
+         "build/flow/views/holtite_dpd_TT.lib", "build/flow/views/holtite_dpd_FF.lib", "build/flow/views/checks/block_arcs_SS.txt",
+         "build/flow/views/checks/block_arcs_TT.txt", "build/flow/views/checks/block_arcs_FF.txt"]
