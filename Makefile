@@ -191,7 +191,7 @@ ci-place: place check-floorplan early
 # copies of them, and the own checks after it, since the clock check reads its extraction. The goals run in this
 # order, each one after any failure before it.
 signoff: $(BUILD)/final.gds
-	$(MAKE) -j1 -k views signoff-run own-checks
+	$(MAKE) -j1 -k views signoff-run own-checks path-classes
 
 signoff-run:
 	signoff run signoff/$(TOP).toml -j $(NUM_THREADS) --out build/signoff/$(TOP)
