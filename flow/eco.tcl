@@ -23,7 +23,13 @@ proc read_routed_parasitics {file} {
   write_spef $file
   foreach corner [flow_corners] { read_spef -corner $corner $file }
 }
-read_routed_parasitics $build/eco_route.spef
+
+# Extraction rewrites the encoding of every routed wire in the session that runs it, and the router then reported
+# 1.8 million markers on the wires it kept. So a separate process extracts the database and only its SPEF is read.
+set extraction [join [list "source flow/setup.tcl" "read_db $build/route.odb" "define_process_corner -ext_model_index 0 X" \
+  "extract_parasitics -ext_model_file $platform/rcx_patterns.rules" "write_spef $build/eco_route.spef"] \n]
+exec openroad -no_init -exit << $extraction >@ stdout 2>@ stderr
+foreach corner [flow_corners] { read_spef -corner $corner $build/eco_route.spef }
 
 # schedule members and the mean arrival of the other sinks; the mean is held while branches are tuned, since
 # branches and delay buffers drive only members
@@ -160,11 +166,27 @@ report_members tuned
 # Swaps are undone and done again inside the incremental global route, so that it sees every pin that moves.
 dict for {inst master} $original { $inst swapMaster $master }
 
-# instances before the edits, so that only new and resized cells move
+# placement and connections before the edits, so that only new and resized cells move and only the nets they
+# change are routed again
+proc placement_of {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+proc pins_of {net} {
+  set pins [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+  return [lsort [concat $pins [lmap bterm [$net getBTerms] { $bterm getName }]]]
+}
 remove_fillers
 set before {}
-foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
+set placed {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+  dict set placed [$inst getName] [placement_of $inst]
+}
+set connections {}
+foreach net [$block getNets] { dict set connections [$net getName] [pins_of $net] }
 
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 global_route -start_incremental
 
 # the tuned branches and delay buffers
@@ -196,18 +218,51 @@ check_placement -verbose
 
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
-# With the routed wires kept, the router's first pass reported 1.8 million markers on this block and then crashed,
-# so every signal wire goes and the nets are routed again from their guides.
-set destroyed 0
+# Only nets with a new, resized or moved cell, or with pins connected or removed, lose their wires. The router
+# keeps every other wire as it is.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [dict get $placed $name] eq [placement_of $inst]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} { dict set touched [[$iterm getNet] getName] 1 }
+  }
+}
 foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $connections $name] || [dict get $connections $name] ne [pins_of $net]} { dict set touched $name 1 }
+}
+set destroyed 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
   odb::dbWire_destroy [$net getWire]
   incr destroyed
 }
-puts "eco: $destroyed routed wires removed"
+puts "eco: [dict size $touched] nets touched, $destroyed routed wires removed"
 
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+# The router stops when a pin of a kept net has no access point inside its window. That net loses its wires too,
+# and the route starts again.
+set attempts 0
+while 1 {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} break
+  if {$message ne "DRT-1231" || [incr attempts] > 10} { error $message }
+  foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
+    set slash [string last / $pin]
+    set owner [string range $pin 0 [expr {$slash - 1}]]
+    set term [string range $pin [expr {$slash + 1}] end]
+    if {$owner eq "PIN"} {
+      set net [[$block findBTerm $term] getNet]
+    } else {
+      set net [[[$block findInst $owner] findITerm $term] getNet]
+    }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    puts "eco: [$net getName] rerouted, since $pin has no access point"
+  }
+}
 
 # the same decap and filler list as the global route stage
 set fillers {}
