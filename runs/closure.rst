@@ -163,3 +163,85 @@ The project's own checks on run 4:
 The clock check cannot map the sign-off SPEF's clock-net names, as in the first full run, so it read ``final.spef``, the flow's own extraction of the same wires with the platform's rules.
 The timing-model miss stands in the pending list; its cause has not been found.
 Not run on this layout: CI's clean-clone run (it ran on commit bc2b90d's flow, 18.5 minutes, passing, before this layout existed) and the views' own clock check, which the failing view check stopped.
+
+Incremental ECO routing
+-----------------------
+
+Both ECO sessions now keep the wires of every net they leave alone.
+A net loses its wires only when a pin on it changed: nets of new, resized or moved cells, nets whose pin list changed (the split clock net and the nets around inserted buffers), and the dirty nets, whose wires ``global_route -end_incremental`` already removes.
+The detailed router then runs its first three passes on the unrouted nets only and repairs markers as usual afterwards.
+If it stops on a pin of a kept net without an access point (DRT-1231), the session reads the pin from the message, removes that net's wires and routes again.
+This was tried on a stub router that raised the error once, and it did not occur in the runs below.
+
+The 1.8 million markers of the earlier attempt came from the extraction, not from the router.
+``extract_parasitics`` rewrites the encoding of every routed wire in the session that runs it.
+On run 4's ``route.odb`` all 63,815 wires changed (``_000_`` went from 14 entries to 2), and the router then took the rewritten wires as its own.
+The same database read straight into the router gave no marker on the first pass, with or without its fillers, while the ECO session as it was gave these counts before it was stopped:
+
+.. code-block:: text
+
+   Completing 30% with 692387 violations.
+   Completing 60% with 1112840 violations.
+
+So each session now extracts its input database in a child process and reads only the SPEF.
+The extraction for the final figures comes after ``write_db``, so it cannot alter the written wires.
+With that change the first pass of the func session ended at 265 markers, where a full reroute starts at about 15,700 (15,638 in run 3, 15,759 in run 4's shift session), and the route was clean after four passes:
+
+.. code-block:: text
+
+   eco: 233 nets touched, 0 routed wires removed
+   [INFO DRT-0199]   Number of violations = 265.
+   [INFO DRT-0199]   Number of violations = 34.
+   [INFO DRT-0199]   Number of violations = 27.
+   [INFO DRT-0199]   Number of violations = 0.
+   eco: 0 DRC markers after detailed routing
+
+The shift session was run incrementally on this database as well.
+Its first two passes fell from 1,781 to 256 markers, and the third stopped on a kept net:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_adapter.observation/write_data\[0\]$_DFF_P_/D does not have access point
+   eco_shift: u_adapter.observation/packed_word\[0\] rerouted, since u_adapter.observation/write_data\[0\]$_DFF_P_/D has no access point
+
+The repeat starts the router from its pin access again, which costs another full pass sequence.
+That trial had not finished when this record was written, so the shift session keeps its full reroute for now.
+
+The table compares run 4, whose sessions both rerouted every net, with the incremental func session followed by the full shift session script.
+Run 4's func session log was overwritten by a later partial run, so its timing figures after routing are missing and its run time comes from the file times of ``route.odb`` and ``eco_drc.rpt``.
+All runs used 6 threads on a shared machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 4, full reroute
+     - incremental func session
+   * - func setup at SS (ps)
+     - not recorded
+     - +18.8
+   * - func hold at SS / FF (ps)
+     - not recorded
+     - +17.8 / +4.1
+   * - worst member error, lane tables, SS / FF (ps)
+     - +4.3 / +4.4
+     - +5.6 / +4.1
+   * - worst member error, LMS loop, SS / FF (ps)
+     - +9.0 / -10.3
+     - +10.5 / -10.0
+   * - members more than 15 ps from plan
+     - 0 of 128
+     - 0 of 128
+   * - markers after the first pass, final markers
+     - not recorded, 0
+     - 265, 0
+   * - detailed routing (min)
+     - not recorded
+     - 12.4
+   * - session (min)
+     - about 28
+     - 23.3
+
+For the shift session, run 4's full reroute gave shift hold +23.0, +19.0 and +10.9 ps at SS, TT and FF, 39.3 ps of clock-pin slew, no marker, 22.7 minutes of detailed routing and 30.0 minutes in all.
+On the incremental func database the shift session estimated shift hold at -12.4 ps at FF before repair and +15.0 ps after it, with 3,407 nets touched by the split and 1,758 hold buffers.
+Not run: sign-off on either database, and the shift session's full reroute on the incremental func database.
