@@ -204,8 +204,22 @@ Its first two passes fell from 1,781 to 256 markers, and the third stopped on a 
    [ERROR DRT-1231] Pin u_adapter.observation/write_data\[0\]$_DFF_P_/D does not have access point
    eco_shift: u_adapter.observation/packed_word\[0\] rerouted, since u_adapter.observation/write_data\[0\]$_DFF_P_/D has no access point
 
-The repeat starts the router from its pin access again, which costs another full pass sequence.
-That trial had not finished when this record was written, so the shift session keeps its full reroute for now.
+The repeat starts the router from its pin access again, and it did not converge.
+From the fifth pass on, each pass took no time and left the same 250 markers up to the 64th, mostly shorts on M2 between kept nets and the nets of new hold buffers:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 2031.
+   [INFO DRT-0199]   Number of violations = 507.
+   [INFO DRT-0199]   Number of violations = 492.
+   [INFO DRT-0199]   Number of violations = 267.
+   [INFO DRT-0199]   Number of violations = 250.
+   violation type: Short
+   	srcs: net:u_adapter.registers/_0106_ net:net3709
+
+The marker report counts 181 shorts, 45 end-of-line keep-outs, 16 metal spacing, 5 end-of-line spacing, 2 cut spacing and 1 cut short.
+Shift hold came out at +23.0, +19.0 and +10.8 ps at SS, TT and FF with 37.7 ps of clock-pin slew, but the session took 40.1 minutes against 30.0 for the full reroute.
+So the shift session keeps its full reroute. Its 1,758 hold buffers are spread over the whole block, which leaves the router little to gain by keeping the other wires.
 
 The table compares run 4, whose sessions both rerouted every net, with the incremental func session followed by the full shift session script.
 Run 4's func session log was overwritten by a later partial run, so its timing figures after routing are missing and its run time comes from the file times of ``route.odb`` and ``eco_drc.rpt``.
@@ -244,4 +258,4 @@ All runs used 6 threads on a shared machine.
 
 For the shift session, run 4's full reroute gave shift hold +23.0, +19.0 and +10.9 ps at SS, TT and FF, 39.3 ps of clock-pin slew, no marker, 22.7 minutes of detailed routing and 30.0 minutes in all.
 On the incremental func database the shift session estimated shift hold at -12.4 ps at FF before repair and +15.0 ps after it, with 3,407 nets touched by the split and 1,758 hold buffers.
-Not run: sign-off on either database, and the shift session's full reroute on the incremental func database.
+Not run: sign-off on either database, and the committed shift session (full reroute) on the incremental func database.
