@@ -111,7 +111,8 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/congestion_eco_shift.rpt
 
-# as in the first session, every signal wire goes and the nets are routed again from their guides
+# Unlike the first session, every signal wire goes and the nets are routed again from their guides. With the other
+# wires kept, the router stopped on DRT-1231 and, once restarted, held 250 markers (181 shorts) through 64 passes.
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
   odb::dbWire_destroy [$net getWire]
