@@ -222,3 +222,100 @@ Its port net carries 4.9 fF of wire and 19 ps of wire delay at SS, and the model
 The model keeps one table an arc, so an output's early arrival stays the late one, and hold at the top on the block's outputs still needs flat timing.
 Scan shift is not modelled.
 The committed views under ``views/`` are run 4's and must be written again from the layout that is signed off.
+
+
+Incremental ECO routing
+-----------------------
+
+The func ECO session now keeps the wires of every net it leaves alone.
+A net loses its wires only when a pin on it changed: nets of new, resized or moved cells, nets whose pin list changed (the split clock net and the nets around inserted buffers), and the dirty nets, whose wires ``global_route -end_incremental`` already removes.
+The detailed router then runs its first three passes on the unrouted nets only and repairs markers as usual afterwards.
+If it stops on a pin of a kept net without an access point (DRT-1231), the session reads the pin from the message, removes that net's wires and routes again.
+This was tried on a stub router that raised the error once, and it did not occur in the runs below.
+
+The 1.8 million markers of the earlier attempt came from the extraction, not from the router.
+``extract_parasitics`` rewrites the encoding of every routed wire in the session that runs it.
+On run 4's ``route.odb`` all 63,815 wires changed (``_000_`` went from 14 entries to 2), and the router then took the rewritten wires as its own.
+The same database read straight into the router gave no marker on the first pass, with or without its fillers, while the ECO session as it was gave these counts before it was stopped:
+
+.. code-block:: text
+
+   Completing 30% with 692387 violations.
+   Completing 60% with 1112840 violations.
+
+So each session now extracts its input database in a child process and reads only the SPEF.
+The extraction for the final figures comes after ``write_db``, so it cannot alter the written wires.
+With that change the first pass of the func session ended at 265 markers, where a full reroute starts at about 15,700 (15,638 in run 3, 15,759 in run 4's shift session), and the route was clean after four passes:
+
+.. code-block:: text
+
+   eco: 233 nets touched, 0 routed wires removed
+   [INFO DRT-0199]   Number of violations = 265.
+   [INFO DRT-0199]   Number of violations = 34.
+   [INFO DRT-0199]   Number of violations = 27.
+   [INFO DRT-0199]   Number of violations = 0.
+   eco: 0 DRC markers after detailed routing
+
+The shift session was run incrementally on this database as well.
+Its first two passes fell from 1,781 to 256 markers, and the third stopped on a kept net:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_adapter.observation/write_data\[0\]$_DFF_P_/D does not have access point
+   eco_shift: u_adapter.observation/packed_word\[0\] rerouted, since u_adapter.observation/write_data\[0\]$_DFF_P_/D has no access point
+
+The repeat starts the router from its pin access again, and it did not converge.
+From the fifth pass on, each pass took no time and left the same 250 markers up to the 64th, mostly shorts on M2 between kept nets and the nets of new hold buffers:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 2031.
+   [INFO DRT-0199]   Number of violations = 507.
+   [INFO DRT-0199]   Number of violations = 492.
+   [INFO DRT-0199]   Number of violations = 267.
+   [INFO DRT-0199]   Number of violations = 250.
+   violation type: Short
+   	srcs: net:u_adapter.registers/_0106_ net:net3709
+
+The marker report counts 181 shorts, 45 end-of-line keep-outs, 16 metal spacing, 5 end-of-line spacing, 2 cut spacing and 1 cut short.
+Shift hold came out at +23.0, +19.0 and +10.8 ps at SS, TT and FF with 37.7 ps of clock-pin slew, but the session took 40.1 minutes against 30.0 for the full reroute.
+So the shift session keeps its full reroute. Its 1,758 hold buffers are spread over the whole block, which leaves the router little to gain by keeping the other wires.
+
+The table compares the func session that reroutes every net with the incremental one, on the same routed database.
+Run 4's func session log was overwritten by a later partial run, so the full-reroute figures are those of run 5, which rebuilt run 4's flow from a clean clone at 8 threads and reached the same routed database (its figures before the ECO equal run 4's to the tenth of a ps).
+Run 5 ran at 8 threads and the incremental session at 6, both on a shared machine, so the times compare only roughly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - full reroute (run 5)
+     - incremental func session
+   * - func setup at SS (ps)
+     - +15.9
+     - +18.8
+   * - func hold at SS / FF (ps)
+     - +19.1 / +3.8
+     - +17.8 / +4.1
+   * - worst member error, lane tables, SS / FF (ps)
+     - +4.3 / +4.4
+     - +5.6 / +4.1
+   * - worst member error, LMS loop, SS / FF (ps)
+     - +9.0 / -10.3
+     - +10.5 / -10.0
+   * - members more than 15 ps from plan
+     - 0 of 128
+     - 0 of 128
+   * - markers after the first pass, final markers
+     - 15,264, 0
+     - 265, 0
+   * - detailed routing (min)
+     - 23.7
+     - 12.4
+   * - session (min)
+     - 31.2
+     - 23.3
+
+For the shift session, run 4's full reroute gave shift hold +23.0, +19.0 and +10.9 ps at SS, TT and FF, 39.3 ps of clock-pin slew, no marker, 22.7 minutes of detailed routing and 30.0 minutes in all.
+On the incremental func database the shift session estimated shift hold at -12.4 ps at FF before repair and +15.0 ps after it, with 3,407 nets touched by the split and 1,758 hold buffers.
+Not run: sign-off on either database, and the committed shift session (full reroute) on the incremental func database.
