@@ -130,8 +130,17 @@ module holtite_dpd_tb;
     .scan_out   (scan_out)
   );
 
+  // the bench's own stream agents follow the clock that the design selects
+  logic enc_agent_clk;
+  logic dac_agent_clk;
+  logic cfg_agent_clk;
+
+  assign enc_agent_clk = scan_mode ? scan_clk : enc_clk;
+  assign dac_agent_clk = scan_mode ? scan_clk : core_clk;
+  assign cfg_agent_clk = scan_mode ? scan_clk : cfg_clk;
+
   enc_source u_enc (
-    .clk   (enc_clk),
+    .clk   (enc_agent_clk),
     .rst_n (enc_rst_n),
     .ready (enc_tready),
     .data  (enc_tdata),
@@ -149,7 +158,7 @@ module holtite_dpd_tb;
   );
 
   dac_monitor u_dac (
-    .clk       (core_clk),
+    .clk       (dac_agent_clk),
     .enable    (bench_ready && core_rst_n),
     .dac_i     (dac_i),
     .dac_q     (dac_q),
@@ -214,6 +223,16 @@ module holtite_dpd_tb;
         #(cfg_stretch);
         cfg_stretch = 0.0;
       end
+    end
+  end
+
+  // scan_clk runs only while the bench is in scan mode
+  bit scan_running = 1'b0;
+
+  initial begin
+    forever begin
+      #5.0;
+      scan_clk = scan_running ? !scan_clk : 1'b0;
     end
   end
 
@@ -283,7 +302,7 @@ module holtite_dpd_tb;
 
   // cfg_ack seen here was set by the previous edge, so it is judged against the counts of that edge.
   // core may complete an access in the first three cfg cycles of its reset, cfg in none of its own.
-  always @(posedge cfg_clk) begin
+  always @(posedge cfg_agent_clk) begin
     if (bench_ready && cfg_ack && !cfg_ack_before && (core_low_cfg > 3 || cfg_low_cfg > 0)) begin
       fail($sformatf("cfg_ack rose with core in reset for %0d and cfg for %0d cfg cycles", core_low_cfg, cfg_low_cfg));
     end
@@ -295,7 +314,7 @@ module holtite_dpd_tb;
   int core_low_enc = 0;
   int enc_low_enc = 0;
 
-  always @(posedge enc_clk) begin
+  always @(posedge enc_agent_clk) begin
     core_low_enc = core_rst_n ? 0 : core_low_enc + 1;
     enc_low_enc = enc_rst_n ? 0 : enc_low_enc + 1;
     if (bench_ready && enc_tready && (core_low_enc > 3 || enc_low_enc > 1)) begin
@@ -304,7 +323,7 @@ module holtite_dpd_tb;
   end
 
   always @(posedge core_clk) begin
-    if (bench_ready && scan_out != '0) begin
+    if (bench_ready && !scan_mode && scan_out != '0) begin
       fail($sformatf("scan_out %h in functional mode", scan_out));
     end
   end
@@ -375,6 +394,19 @@ module holtite_dpd_tb;
   // register port
 
 
+  // The request fields are held only from the rise of cfg_req until cfg_ack rises, so they change at once after
+  // that, from a generator of their own that leaves the runs' random sequences alone.
+  int unsigned field_state = 32'h2545F491;
+
+  task automatic scramble_fields();
+    field_state ^= field_state << 13;
+    field_state ^= field_state >> 17;
+    field_state ^= field_state << 5;
+    cfg_addr = field_state[11:0];
+    cfg_we = field_state[12];
+    cfg_wdata = {field_state[15:0], field_state[31:16]} ^ 32'hA5C3_3C5A;
+  endtask
+
   task automatic cfg_access(input bit write, input logic [11:0] address, input logic [31:0] value,
                             output logic [31:0] read_data, input bit bounded = 1'b1);
     int cycles;
@@ -392,6 +424,7 @@ module holtite_dpd_tb;
       cycles++;
     end while (!cfg_ack && cycles < 2000);
     read_data = cfg_rdata;
+    scramble_fields();
     if (!cfg_ack) begin
       // the port is dead, so stop here rather than time out on every later access
       fail($sformatf("no cfg_ack for %s of 0x%03h", write ? "write" : "read", address));
@@ -1093,6 +1126,7 @@ module holtite_dpd_tb;
     expect_register(TX_LATENCY, 32'hFF, EXPECTED_LATENCY, "TX_LATENCY");
 
     w1c_sweep();
+    latency_sweep();
   endtask
 
   // one frame that runs dry at chip 128, with a STATUS access placed on a chosen core cycle after dac_valid rises
@@ -1161,6 +1195,79 @@ module holtite_dpd_tb;
     end else if (last_kept != first_seen - 1 + STATUS_READ_LAG) begin
       fail($sformatf("W1C taken in the cycle that sets UNDERRUN: the last W1C that keeps it is at delay %0d, expected %0d",
                      W1C_FIRST_DELAY + last_kept, W1C_FIRST_DELAY + first_seen - 1 + STATUS_READ_LAG));
+    end
+  endtask
+
+  // TX_LATENCY read swept in single core cycles over the first frame after a core reset. The delay of a read is
+  // counted from the dac_valid rise to the first core edge after the cfg edge that first sees cfg_req high.
+  localparam int LATENCY_FRAME = 3;
+  localparam int LATENCY_FIRST_DELAY = -8;
+  localparam int LATENCY_DELAYS = 8;
+  localparam int LATENCY_NEW_DELAY = -4;
+
+  // the first word is presented at the enc edge after the release and taken at the one after that
+  task automatic latency_frame_read(input int offset, input int word_to_dac, output logic [31:0] value,
+                                    output int delay);
+    real release_time;
+    longint accept_edge;
+    longint target;
+
+    reset_core(core_reset_length);
+    expect_register(TX_LATENCY, 32'hFFFFFFFF, 32'h0, "TX_LATENCY after a core reset");
+    wait_quiet(20, 4000);
+    next_run = u_dac.runs;
+    u_enc.hold = 1'b1;
+    send_frame(LATENCY_FRAME);
+
+    // enc_clk rises at 4k + 2 ns
+    @(negedge core_clk);
+    release_time = 4.0 * $floor($realtime / 4.0) + 34.1;
+    accept_edge = u_dac.cycle + longint'($floor((release_time + 3.9 - core_edge_time) / core_period)) + 1;
+    target = accept_edge + longint'(word_to_dac + offset);
+    fork
+      timed_access(1'b0, TX_LATENCY, '0, target, value);
+      begin
+        #(release_time - $realtime);
+        u_enc.hold = 1'b0;
+      end
+    join
+    expect_run(LATENCY_FRAME, 1, 4000, "TX_LATENCY frame");
+    delay = int'(target - u_dac.run_rise[(next_run - 1) % u_dac.RUNS]);
+  endtask
+
+  task automatic latency_sweep();
+    logic [31:0] value;
+    logic [31:0] seen [0:LATENCY_DELAYS-1];
+    bit covered [0:LATENCY_DELAYS-1];
+    int word_to_dac;
+    int delay;
+
+    // aim from a read long after the rise, then read at every delay around the update
+    latency_frame_read(40, 0, value, delay);
+    word_to_dac = 40 - delay;
+    note($sformatf("TX_LATENCY sweep: first word taken %0d core cycles before dac_valid rises", word_to_dac));
+    if (value[7:0] != EXPECTED_LATENCY) begin
+      fail($sformatf("TX_LATENCY %0d after the first frame, expected %0d", value[7:0], EXPECTED_LATENCY));
+    end
+    for (int d = 0; d < LATENCY_DELAYS; d++) begin
+      covered[d] = 1'b0;
+    end
+    for (int k = 0; k < LATENCY_DELAYS; k++) begin
+      latency_frame_read(LATENCY_FIRST_DELAY + k, word_to_dac, value, delay);
+      note($sformatf("TX_LATENCY read at delay %0d returns %0d", delay, value));
+      if (delay >= LATENCY_FIRST_DELAY && delay < LATENCY_FIRST_DELAY + LATENCY_DELAYS) begin
+        covered[delay - LATENCY_FIRST_DELAY] = 1'b1;
+        seen[delay - LATENCY_FIRST_DELAY] = value;
+      end
+    end
+    for (int d = 0; d < LATENCY_DELAYS; d++) begin
+      if (!covered[d]) begin
+        fail($sformatf("TX_LATENCY sweep missed delay %0d", LATENCY_FIRST_DELAY + d));
+      end else if (seen[d] != (LATENCY_FIRST_DELAY + d < LATENCY_NEW_DELAY ? 32'd0 : 32'(EXPECTED_LATENCY))) begin
+        fail($sformatf("TX_LATENCY read at delay %0d from the first dac_valid after a core reset returns %0d, expected %0d",
+                       LATENCY_FIRST_DELAY + d, seen[d],
+                       LATENCY_FIRST_DELAY + d < LATENCY_NEW_DELAY ? 0 : EXPECTED_LATENCY));
+      end
     end
   endtask
 
@@ -2086,6 +2193,7 @@ module holtite_dpd_tb;
     end
 
     gray_core_resets(8, 9);
+    test_scan_resets();
   endtask
 
   task automatic start_armed_check(input string label);
@@ -2407,6 +2515,164 @@ module holtite_dpd_tb;
         end
       end
     end
+  endtask
+
+  // scan mode: every domain on scan_clk, each reset port passed straight through
+  localparam int SCAN_HELD_CYCLES = 40;
+  localparam int SCAN_RESET_CYCLES = 4;
+  localparam int SCAN_FRAME = 1;
+
+  // in core_clk cycles, which run about ten times as fast as scan_clk
+  localparam int SCAN_FRAME_WAIT = 40000;
+
+  // a reset's crossings reopen within 16 cycles after its release, then the access bound applies
+  localparam int SCAN_ACCESS_BOUND = 16 + BOUND_CFG_CYCLES;
+
+  task automatic scan_access(input bit write, input logic [11:0] address, input logic [31:0] value,
+                             output logic [31:0] read_data);
+    int cycles;
+
+    @(negedge scan_clk);
+    cfg_we = write;
+    cfg_addr = address;
+    cfg_wdata = value;
+    cfg_req = 1'b1;
+    cycles = 0;
+    do begin
+      @(posedge scan_clk);
+      cycles++;
+    end while (!cfg_ack && cycles < SCAN_ACCESS_BOUND);
+    read_data = cfg_rdata;
+    if (!cfg_ack) begin
+      fail($sformatf("scan mode: no cfg_ack within %0d scan cycles for 0x%03h", SCAN_ACCESS_BOUND, address));
+    end
+
+    @(negedge scan_clk);
+    cfg_req = 1'b0;
+    cycles = 0;
+    do begin
+      @(posedge scan_clk);
+      cycles++;
+    end while (cfg_ack && cycles < SCAN_ACCESS_BOUND);
+    if (cfg_ack) begin
+      fail($sformatf("scan mode: cfg_ack stuck high after 0x%03h", address));
+    end
+  endtask
+
+  task automatic scan_expect(input logic [11:0] address, input logic [31:0] expected, input string label);
+    logic [31:0] value;
+    scan_access(1'b0, address, '0, value);
+    if (value !== expected) begin
+      fail($sformatf("scan mode, %s: register 0x%03h reads %h, expected %h", label, address, value, expected));
+    end
+  endtask
+
+  task automatic test_scan_resets();
+    logic [31:0] value;
+    logic [31:0] ignored;
+    bit acknowledged;
+    bit ready_seen;
+    int cycles;
+
+    // all resets asserted before the clocks switch over
+    note("scan mode");
+    core_rst_n = 1'b0;
+    obs_rst_n = 1'b0;
+    enc_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    reset_events++;
+    u_enc.flush();
+    cfg_cycles(6);
+    scan_mode = 1'b1;
+    scan_running = 1'b1;
+
+    // a request held while every reset port is low is not answered
+    @(negedge scan_clk);
+    cfg_we = 1'b0;
+    cfg_addr = ID;
+    cfg_req = 1'b1;
+    acknowledged = 1'b0;
+    ready_seen = 1'b0;
+    repeat (SCAN_HELD_CYCLES) begin
+      @(posedge scan_clk);
+      acknowledged |= cfg_ack;
+      ready_seen |= enc_tready;
+    end
+    if (acknowledged) begin
+      fail("scan mode: cfg_ack with every reset port low");
+    end
+    if (ready_seen) begin
+      fail("scan mode: enc_tready with every reset port low");
+    end
+
+    // released, the held request is served
+    @(negedge scan_clk);
+    core_rst_n = 1'b1;
+    obs_rst_n = 1'b1;
+    enc_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    cycles = 0;
+    do begin
+      @(posedge scan_clk);
+      cycles++;
+      ready_seen |= enc_tready;
+    end while (!cfg_ack && cycles < SCAN_ACCESS_BOUND);
+    if (!cfg_ack) begin
+      fail($sformatf("scan mode: request held over the release not answered within %0d scan cycles", SCAN_ACCESS_BOUND));
+    end else if (cfg_rdata != ID_VALUE) begin
+      fail($sformatf("scan mode: ID reads %h", cfg_rdata));
+    end
+    @(negedge scan_clk);
+    cfg_req = 1'b0;
+    repeat (SCAN_ACCESS_BOUND) begin
+      @(posedge scan_clk);
+      ready_seen |= enc_tready;
+    end
+    if (cfg_ack) begin
+      fail("scan mode: cfg_ack stuck high after the first access");
+    end
+    if (!ready_seen) begin
+      fail("scan mode: enc_tready stayed low after every reset port rose");
+    end
+
+    // a reset of cfg alone keeps the core registers, one of core restores them
+    scan_access(1'b1, CTRL, 32'h1E, ignored);
+    scan_access(1'b1, NORM, 32'h0123_4567, ignored);
+    scan_expect(CTRL, 32'h1E, "CTRL written");
+    @(negedge scan_clk);
+    cfg_rst_n = 1'b0;
+    reset_events++;
+    repeat (SCAN_RESET_CYCLES) @(posedge scan_clk);
+    @(negedge scan_clk);
+    cfg_rst_n = 1'b1;
+    scan_expect(NORM, 32'h0123_4567, "NORM after a cfg reset");
+    scan_expect(CTRL, 32'h1E, "CTRL after a cfg reset");
+    @(negedge scan_clk);
+    core_rst_n = 1'b0;
+    reset_events++;
+    repeat (SCAN_RESET_CYCLES) @(posedge scan_clk);
+    @(negedge scan_clk);
+    core_rst_n = 1'b1;
+    scan_expect(CTRL, 32'h1, "CTRL after a core reset");
+    scan_expect(NORM, 32'h1000, "NORM after a core reset");
+
+    // a frame through every lane on scan_clk
+    next_run = u_dac.runs;
+    send_frame(SCAN_FRAME);
+    expect_run(SCAN_FRAME, 1, SCAN_FRAME_WAIT, "frame in scan mode");
+
+    // back to the functional clocks under reset
+    core_rst_n = 1'b0;
+    obs_rst_n = 1'b0;
+    enc_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    @(negedge scan_clk);
+    scan_running = 1'b0;
+    #1.0;
+    scan_mode = 1'b0;
+    reset_everything();
+    expect_register(ID, 32'hFFFFFFFF, ID_VALUE, "ID after scan mode");
+    expect_register(CTRL, 32'hFFFFFFFF, 32'h1, "CTRL after scan mode");
   endtask
 
   // enc_tready must rise within 16 enc cycles of the later release
