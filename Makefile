@@ -166,9 +166,12 @@ early: $(BUILD)/place.odb
 # placement, the floorplan check and the early sign-off
 ci: model-test formal function ci-place
 
-# proofs of the crossing reset handshake: safety, a bound on reopening, and a defined state after reset
+# proofs of the crossing reset handshake: safety, a bound on reopening, and a defined state after reset;
+# then two mutants of the draw proved equivalent to the design by k-induction
 formal:
 	sby -f tests/formal/xreset.sby
+	python3 tests/formal/mutate.py --out build/formal
+	sby -f tests/formal/mutants.sby
 
 model-test:
 	python3 -m pytest -q model
