@@ -273,3 +273,5 @@ Requests that meet
      - the bit stays set
    * - register read of the master while a run waits for a block start, a done toggle or a frame end
      - completes at once with zero and sets BUSY_ACCESS
+   * - read of TX_LATENCY while a frame's count is stored
+     - the new count if the first ``core_clk`` edge after the ``cfg_clk`` edge that samples ``cfg_req`` high comes at most 4 ``core_clk`` cycles before the first edge that samples the frame's ``dac_valid`` high, else the previous count

@@ -372,6 +372,7 @@ Full scan replaces every flip-flop but the reset synchronizers' with a scan flip
 Sixteen chains, none mixing clock domains, run from ``scan_in`` to ``scan_out`` while ``scan_mode`` and ``scan_en`` are high.
 ``scan_out`` is low while ``scan_mode`` is low.
 In scan mode every reset synchronizer passes its port's reset directly.
+With ``scan_en`` low, scan mode runs the function as in functional mode, with every domain on ``scan_clk``.
 
 Verification
 ------------
