@@ -167,7 +167,7 @@ early: $(BUILD)/place.odb
 ci: model-test formal function ci-place
 
 # proofs of the crossing reset handshake: safety, a bound on reopening, and a defined state after reset;
-# then two mutants of the draw proved equivalent to the design by k-induction
+# then three mutants of the draw proved equivalent to the design
 formal:
 	sby -f tests/formal/xreset.sby
 	python3 tests/formal/mutate.py --out build/formal

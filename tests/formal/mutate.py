@@ -11,6 +11,15 @@ MUTANTS = {
         "old": "holding <= 1'b1;",
         "new": "holding <= 1'b0;",
     },
+    # the request fields' enable inverted for the write data alone
+    "request": {
+        "source": "rtl/regs.sv",
+        "module": "regs",
+        "around": "    if (bus_req) begin\n      request_we <= bus_we;\n      request_address <= bus_addr;\n"
+                  "      request_data <= bus_wdata;\n    end\n",
+        "old": "      request_data <= bus_wdata;\n    end\n",
+        "new": "    end\n    if (!bus_req) begin\n      request_data <= bus_wdata;\n    end\n",
+    },
     # the case match of ALIGN stuck at 1 in the logic of dirty_set alone: the branch that sets it acts in every state
     "dirty": {
         "source": "rtl/adapter_control.sv",
