@@ -76,3 +76,97 @@ The reset orderings found a livelock in the core/obs crossing reset handshake (R
 The survivors on f87c2aa are 2, 4, 16, 19, 102 and 109, each as described above. Mutant 16 (the ``phase_b != OPEN`` stop term in ``cfg_port``, stuck at 0) is caught by the formal check of the handshake at step 19.
 Scan mode is still not simulated by the bench, since design.json gives ``scan_clk`` no period, so the scan branch of ``hd_reset_sync`` stays uncovered; the scan shift simulation of the netlist covers the chains instead.
 The bench reads STATUS two cycles after a request is taken, a lag that the interface document does not state, to place the W1C sweep.
+
+Third round
+-----------
+
+The bench gained three things.
+The reset_core run ends in scan mode with ``scan_en`` low and ``scan_clk`` at its 10 ns period, which design.json now gives.
+A read held while every reset port is low must stay unanswered and ``enc_tready`` low, the same read is served once the ports rise, a cfg reset keeps the core registers and a core reset restores them, and a frame must reach the DAC whole.
+The regmap run reads TX_LATENCY once in each of the 8 core cycles before the first ``dac_valid`` after a core reset, placing the request by the same cfg clock stretch as the W1C sweep, and expects the count from 4 cycles before the rise, as the interface document now states for a read that meets the store.
+Every access also changes the request fields as soon as ``cfg_ack`` rises, which the interface allows, from a generator of its own so that the runs' random sequences stay as they were.
+
+The scan-mode run catches mutant 19 (no read is answered once the ports rise) and the sweep catches mutant 109, whose first read with the new count comes a cycle later:
+
+.. code-block:: text
+
+   regmap: TX_LATENCY read at delay -5 returns 0
+   regmap: TX_LATENCY read at delay -4 returns 12     design
+   regmap: TX_LATENCY read at delay -4 returns 0      mutant 109
+
+Mutants 2, 4 and 102 have no test, because they change no output.
+``tests/formal/mutate.py`` writes each mutated module from its description, and ``tests/formal/mutants.sby`` proves it equal to the design module in a miter that starts both copies from zeros, as the draw's own proofs do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - miter
+     - proof
+   * - 2
+     - ``adapter_control`` and its copy, with one aligner driven by the design's copy and a free metric
+     - k-induction at depth 12 (smtbmc, yices and z3), with aids that keep the aligner busy only in the alignment state
+   * - 4
+     - ``aligner`` and its copy
+     - k-induction at depth 4 (smtbmc, yices and z3), with aids that limit the differing sign bits to those that the observation load has not yet replaced
+   * - 102
+     - ``regs`` and its copy behind one ``cfg_port``, both clocks free to stall, each reset port through a synchronizer and held for at least 4 edges of both clocks
+     - abc pdr, unbounded
+
+Each miter was seen to fail on a copy that does change an output: the dirty flag set without ``align_done`` fails at step 1, a lag sweep that starts at 1 fails at step 35 in a bounded run, and write data taken only on writes fails at step 21.
+The three proofs take about 25 s, so ``make formal`` runs them after the crossing reset proofs.
+abc pdr on the ``adapter_control`` miter without aids ran 15 minutes without a result, and the ``regs`` miter with reset ports free of a minimum length fails through reset pulses shorter than the specification allows.
+
+``signoff run signoff/holtite_dpd.toml --only lock,design,bench,mutants,coverage -j 3`` on commit 2e624e2 passed every check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 4094848
+     - 2e624e2
+   * - bench simulation, 12 runs
+     - 6.6 s
+     - 7.5 s
+   * - mutants, all modules
+     - 26 of 30
+     - 27 of 30
+   * - mutants, control logic
+     - 17 of 20
+     - 18 of 20
+   * - lines covered
+     - 99.1%
+     - 99.1%
+   * - branches covered
+     - 97.3%
+     - 97.7%
+   * - mutant check
+     - 414 s
+     - 495 s
+
+The mutant check ran at 4 and 3 threads on a loaded machine, so its time is a rough figure.
+The draw counts 2, 4 and 102 as survivors still, because its own proof gives up after about a minute on the whole design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - place
+     - reason
+   * - 2
+     - ``adapter_control.sv``, ALIGN match in the dirty-flag logic
+     - proved equivalent
+   * - 4
+     - ``aligner.sv``, reset value of ``holding``
+     - proved equivalent
+   * - 16
+     - ``hd_xreset`` stop output in ``cfg_port``
+     - the core side reopens before the cfg side can start a request; the formal handshake check catches it at step 19
+   * - 92
+     - ``hd_sync`` of the FIFO write pointer ignoring the clear in its first stage
+     - the pointer is cleared before the crossing lets the core side leave its clearing phase
+   * - 102
+     - ``regs.sv``, write data taken in every cycle but the request's
+     - proved equivalent
+
+The scan-mode run has not been simulated on the netlists (gatesim was not run), and the TX_LATENCY outcome in the interface document was taken from the RTL's behaviour in this sweep.
