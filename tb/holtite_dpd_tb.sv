@@ -2568,7 +2568,6 @@ module holtite_dpd_tb;
   endtask
 
   task automatic test_scan_resets();
-    logic [31:0] value;
     logic [31:0] ignored;
     bit acknowledged;
     bit ready_seen;
