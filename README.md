@@ -37,7 +37,7 @@ Figures come from run 4 (`runs/closure.rst`), judged by `signoff run` and the pr
 | DAC samples per 1,000 core cycles inside frames | >= 4,000 | 4,000 | bench `+test=workload` |
 
 Power on the workload is 76.2 mW, of which 67.8 mW is in the macros (an estimate, since their views are typical only).
-Bench 12 runs pass, with 99.1% of lines and 97.3% of branches covered and 26 of 30 and 17 of 20 mutants caught.
+Bench 12 runs pass, with 99.1% of lines and 97.7% of branches covered and 27 of 30 and 18 of 20 mutants caught; three of the remaining survivors are proved equivalent to the design.
 Clock-pin slew is at most 35.5 ps at TT (60 allowed), and the router and the kit's DRC deck report no violation.
 
 ## Layout of the repository
@@ -49,7 +49,7 @@ Clock-pin slew is at most 35.5 ps at TT (60 allowed), and the router and the kit
 | `tb/` | self-checking testbench and the macro simulation models (`tb/macros/`) |
 | `model/` | bit-exact Python reference model, its self-checks and the case generator |
 | `tests/cases/` | bench vectors written by `model/gen_cases.py` |
-| `tests/formal/` | proof of the crossing reset handshake |
+| `tests/formal/` | proofs of the crossing reset handshake and of the mutants that change no output |
 | `tests/scan/` | damaged netlists that the scan shift check must reject |
 | `constraints/` | SDC for the `func` and `shift` modes, and the skew schedule |
 | `flow/` | synthesis, scan, floorplan, pins, power grid, placement, shift-mode repair, clock tree, routing, ECO, stream and hand-off view scripts |
@@ -68,7 +68,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model's self-checks, the proof of the crossing reset handshake, `signoff run signoff/holtite_dpd.toml --only lock,design,bench,mutants,coverage`, the flow through global placement, the floorplan and scan check, and `signoff run --early` on the placed database.
+It runs the model's self-checks, the proofs of the crossing reset handshake and of three equivalent mutants, `signoff run signoff/holtite_dpd.toml --only lock,design,bench,mutants,coverage`, the flow through global placement, the floorplan and scan check, and `signoff run --early` on the placed database.
 Build results go to `build/`, which may be a link to a cache folder.
 
 `make signoff` builds the flow to the GDS (`make gds`: clock tree, global and detailed routing, the ECO stage, filler, stream), runs the full `signoff run`, and then the project's own checks of what the command does not measure (`make own-checks`) and the hand-off views (`make views`: abstract LEF, Liberty models and SPEF at SS, TT and FF, the SDC of both modes, the netlist and the achieved skew schedule, each read back):
