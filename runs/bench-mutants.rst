@@ -117,17 +117,20 @@ Each miter was seen to fail on a copy that does change an output: the dirty flag
 The three proofs take about 25 s, so ``make formal`` runs them after the crossing reset proofs.
 abc pdr on the ``adapter_control`` miter without aids ran 15 minutes without a result, and the ``regs`` miter with reset ports free of a minimum length fails through reset pulses shorter than the specification allows.
 
-``signoff run signoff/holtite_dpd.toml --only lock,design,bench,mutants,coverage -j 3`` on commit 2e624e2 passed every check.
+``signoff run signoff/holtite_dpd.toml --only lock,design,bench,mutants,coverage -j 4`` passed every check on commit 791ecc6, as it had at 3 threads on commit 2e624e2 with the same draw and figures.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - 4094848
-     - 2e624e2
-   * - bench simulation, 12 runs
+     - 791ecc6
+   * - bench, simulated time of the 12 runs
+     - 611 us
+     - 621 us
+   * - bench, wall time of the 12 runs
      - 6.6 s
-     - 7.5 s
+     - 6.8 s
    * - mutants, all modules
      - 26 of 30
      - 27 of 30
@@ -140,11 +143,11 @@ abc pdr on the ``adapter_control`` miter without aids ran 15 minutes without a r
    * - branches covered
      - 97.3%
      - 97.7%
-   * - mutant check
+   * - mutant check, 4 threads
      - 414 s
-     - 495 s
+     - 356 s
 
-The mutant check ran at 4 and 3 threads on a loaded machine, so its time is a rough figure.
+The machine was shared with other runs, so the wall times are rough figures.
 The draw counts 2, 4 and 102 as survivors still, because its own proof gives up after about a minute on the whole design.
 
 .. list-table::
@@ -161,7 +164,7 @@ The draw counts 2, 4 and 102 as survivors still, because its own proof gives up 
      - proved equivalent
    * - 16
      - ``hd_xreset`` stop output in ``cfg_port``
-     - the core side reopens before the cfg side can start a request; the formal handshake check catches it at step 19
+     - the core side reopens before the cfg side can start a request, and the formal handshake check catches it at step 19
    * - 92
      - ``hd_sync`` of the FIFO write pointer ignoring the clear in its first stage
      - the pointer is cleared before the crossing lets the core side leave its clearing phase
