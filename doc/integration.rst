@@ -5,8 +5,9 @@ Holtite-DPD is delivered as one flat hard block, ``holtite_dpd``, for the transc
 It contains about 55,000 synthesized standard cells and 13 SRAM macros in ASAP7 and has five clocks (``core``, ``obs``, ``enc``, ``cfg`` and ``scan``) in two modes, functional and scan shift.
 Ports and registers are described in the interface document and the function in the specification.
 
-Figures marked run 4 come from the routed layout of run 4 (the flow of commit bc2b90d), which the sign-off command passed.
-They will be replaced by the figures of the clean run from the release commit.
+.. include:: integration_run.inc
+
+The other figures are design values, which no run changes.
 
 Outline
 -------
@@ -39,36 +40,11 @@ Pins
 
 Every signal pin is a stub 0.2 um deep on the routing track of its layer, M3 on a horizontal edge and M4 on a vertical one.
 
-.. list-table:: Pins by side (run 4)
-   :header-rows: 1
+.. include:: integration_sides.inc
 
-   * - side
-     - layer
-     - pins
-     - ports
-   * - south
-     - M3
-     - 118
-     - ``core_clk``, ``core_rst_n``, ``cfg_*``, ``scan_*``
-   * - west
-     - M4
-     - 69
-     - ``enc_*``
-   * - north, west of the notch
-     - M3
-     - 67
-     - ``obs_*``
-   * - notch, west face
-     - M4
-     - 40
-     - ``dac_i``, ``dac_q`` lanes 2 and 3
-   * - notch, south face
-     - M3
-     - 41
-     - ``dac_i``, ``dac_q`` lanes 0 and 1, ``dac_valid``
-
-No pin lies on the east edge.
-The full list below is generated from the abstract of run 4 by ``doc/pin_table.py``.
+A bus split between two sides is given with its bit ranges.
+Lane k of ``dac_i`` and ``dac_q`` is bits 10k + 9 to 10k.
+The full list follows.
 
 .. include:: integration_pins.inc
 
@@ -80,23 +56,10 @@ LEF can describe a notched outline only with an overlap layer, which the ASAP7 t
 Cells that the top places in the notch must be allowed inside the block's box.
 The database keeps the notch as reserved obstructions on every layer, and these are left out of the abstract, because the notch belongs to the top.
 
-The obstructions follow the block's own shapes one by one (36,106 shapes in run 4) and are not drawn over whole layers.
+The obstructions follow the block's own shapes one by one and are not drawn over whole layers.
+On M8 each obstruction covers one ``VDD`` and ``VSS`` strap pair.
 
-.. list-table:: Obstructions of the abstract (run 4)
-   :header-rows: 1
-
-   * - layer
-     - obstruction shapes
-   * - M1, M2, M3
-     - 28, 749, 2,282
-   * - M4, M5, M6, M7
-     - 5,192, 3,207, 526, 182
-   * - M8
-     - 12, one over each ``VDD`` and ``VSS`` strap pair
-   * - M9
-     - none
-   * - threshold-voltage implant layers
-     - 23,928
+.. include:: integration_obstructions.inc
 
 M9 is free over the whole block for the top's supply straps.
 On M1 to M7 a top router can find gaps between the obstructions.
@@ -114,22 +77,11 @@ Static IR drop is judged with one feed point wherever such a top strap crosses a
 That gives 48 points for ``VDD`` and 48 for ``VSS``, listed in the sign-off configuration, each at the centre of its strap (``VDD`` at y = 8.16 + 10.8 k um, ``VSS`` 2 um lower).
 Each feed point stands for the via array where the two straps cross, with the top's M9 taken as ideal.
 
-.. list-table:: Static IR drop with these feed points (run 4, sign-off)
-   :header-rows: 1
-
-   * - rail
-     - drop
-     - worst instance
-   * - ``VDD``
-     - 1.63%, 11.4 mV
-     - ``u_tx_path.lanes[2].predistorter/table_1.macro``
-   * - ``VSS``
-     - 1.64%, 11.5 mV
-     - ``u_tx_path.lanes[3].predistorter/table_1.macro``
+.. include:: integration_ir.inc
 
 The block's drop is designed to stay under 2% of the supply, so that about 1% of the 3% limit is left for the top's M9 straps and bumps.
 A top with fewer or narrower M9 straps than this must be analysed again, since the drop grows with the distance between feed points.
-Fed at only the 24 points of every other M8 pair, the grid gave 2.41% and 2.60% on the placed database of the run in the record "Power grid for the LUT macros".
+The run record "Power grid for the LUT macros" gives the drop with only the 24 feed points of every other M8 pair, which exceeds the 2% design value.
 The drop rests on the macro power assumed for IR analysis (1.2 mW for each 64x28 macro, 1.8 mW for each 64x64 macro and 2.5 mW for each 128x64 macro), so it is an estimate.
 
 Clocks
@@ -173,46 +125,10 @@ The top balances its clocks against the mean arrival at the block's registers, b
 The table gives the arrival at the register and macro clock pins, midway between early and late, from the clock port.
 ``make views`` writes it to ``clock_insertion.txt``.
 
-.. list-table:: Clock arrival in ps (run 4)
-   :header-rows: 1
+.. include:: integration_arrival.inc
 
-   * - clock
-     - corner
-     - clock pins
-     - earliest
-     - mean over registers
-     - latest
-   * - ``core``
-     - SS / TT / FF
-     - 7,470
-     - 274.0 / 206.3 / 167.9
-     - 303.1 / 234.7 / 199.6
-     - 336.9 / 258.7 / 219.3
-   * - ``obs``
-     - SS / TT / FF
-     - 175
-     - 140.3 / 102.3 / 81.7
-     - 169.8 / 130.1 / 110.0
-     - 173.7 / 133.7 / 113.8
-   * - ``enc``
-     - SS / TT / FF
-     - 1,074
-     - 193.9 / 148.2 / 124.6
-     - 201.8 / 154.5 / 130.3
-     - 214.0 / 164.7 / 139.8
-   * - ``cfg``
-     - SS / TT / FF
-     - 94
-     - 150.0 / 113.9 / 95.6
-     - 153.5 / 116.8 / 98.1
-     - 157.4 / 119.7 / 100.4
-   * - ``scan``
-     - SS / TT / FF
-     - 8,813
-     - 181.5 / 133.2 / 107.7
-     - 310.4 / 234.3 / 194.4
-     - 358.1 / 269.3 / 223.6
-
+The last column gives, at each corner, the offset from the mean of the register that the hand-off constraints count the budgets from (see Constraints).
+``obs`` has none, because its budgets count from the ``obs_clk`` pin.
 The earliest ``core`` pins are the scheduled macro clock pins, which are clocked 30 ps early on purpose.
 The ``scan`` figures span all four trees, since ``scan_clk`` reaches every register in shift mode.
 
@@ -222,45 +138,7 @@ Port registers
 The block meets every budget with each port register's own clock arrival, so the budgets hold bit by bit.
 The table gives, for each clock, the port register furthest from the mean arrival, which bounds how much clock skew alone spreads the timing of one bus.
 
-.. list-table:: Port registers furthest from the mean arrival (run 4, sign-off)
-   :header-rows: 1
-
-   * - clock
-     - port registers
-     - SS
-     - TT
-     - FF
-     - allowed
-   * - ``core``
-     - 81
-     - 22.4 ps
-     - 18.8 ps
-     - 17.2 ps
-     - 47.4 ps
-   * - ``obs``
-     - 65
-     - 5.2 ps
-     - 5.2 ps
-     - 5.4 ps
-     - 47.4 ps
-   * - ``enc``
-     - 1,062
-     - 12.2 ps
-     - 10.1 ps
-     - 9.5 ps
-     - 200 ps
-   * - ``cfg``
-     - 79
-     - 4.0 ps
-     - 2.9 ps
-     - 2.6 ps
-     - 500 ps
-   * - ``scan``
-     - 8,797
-     - 128.9 ps
-     - 101.2 ps
-     - 86.7 ps
-     - 500 ps
+.. include:: integration_port_registers.inc
 
 Skew schedule
 ~~~~~~~~~~~~~
@@ -273,77 +151,15 @@ The clock tree stage builds each offset at SS on estimated wires to the value in
 The ECO stage then tunes every branch and loop buffer on the extracted wires toward the plan itself at both corners.
 ``make views`` measures every member on the routed layout with the flow's extraction and writes the table to ``skew_schedule.txt``, and each member's offsets to ``checks/skew_members.txt``.
 
-.. list-table:: Achieved skew schedule in ps (run 4)
-   :header-rows: 1
-
-   * - group
-     - clock
-     - members
-     - planned
-     - built at SS
-     - SS earliest / latest
-     - SS worst error
-     - FF earliest / latest
-     - FF worst error
-   * - ``lane_tables``
-     - ``core``
-     - 8
-     - -30
-     - -39
-     - -28.0 / -23.8
-     - +6.2
-     - -28.3 / -23.4
-     - +6.6
-   * - ``input_capture``
-     - ``core``
-     - 2
-     - -30
-     - -39
-     - -28.6 / -25.8
-     - +4.2
-     - -31.4 / -29.6
-     - -1.4
-   * - ``master_tables``
-     - ``core``
-     - 4
-     - -30
-     - -39
-     - -28.3 / -26.2
-     - +3.8
-     - -29.8 / -28.1
-     - +1.9
-   * - ``observation_read``
-     - ``core``
-     - 1
-     - -30
-     - -39
-     - -28.1
-     - +1.9
-     - -29.8
-     - +0.2
-   * - ``observation_write``
-     - ``obs``
-     - 1
-     - -30
-     - -39
-     - -29.5
-     - +0.5
-     - -28.4
-     - +1.6
-   * - ``lms_loop``
-     - ``core``
-     - 112
-     - +25
-     - +32
-     - +26.5 / +34.2
-     - +9.2
-     - +14.6 / +20.1
-     - -10.4
+.. include:: integration_skew.inc
 
 The groups' pins are the lane table macros' ``clk``, the input capture macros' ``clk``, both clocks of the master macros, the observation capture macro's ``rclk`` and ``wclk``, and the ``CLK`` pins of ``master_write_data_*`` and ``gain_old_*`` in the LMS loop.
-The means behind the offsets are 302.7 ps at SS and 199.3 ps at FF for ``core`` and 169.8 ps and 110.0 ps for ``obs``.
-The skew of ``core`` over its unscheduled sinks was 43.9 ps at SS and 34.1 ps at FF, and the clock check (``scripts/clock_check.tcl``), run on the same SPEF in a session of each corner, found the same worst member errors.
 The offsets lie inside the block and ask nothing of the top.
+
+``make views`` also runs the clock check (``scripts/clock_check.tcl``) on the SPEF of each corner in a session of its own and writes its reports to ``skew_schedule_SS.txt`` and ``skew_schedule_FF.txt``.
+It judges the skew and insertion delay of ``core`` against the limits above and every group's worst member against the 15 ps tolerance.
+
+.. include:: integration_clock_check.inc
 
 Timing at the ports
 -------------------
@@ -436,35 +252,8 @@ Sixteen chains, none mixing clock domains, shift from ``scan_in[k]`` to ``scan_o
 ``scan_out`` is low while ``scan_mode`` is low.
 The scan flip-flops have only an inverted output, so a chain of odd length delivers the inverse of what was shifted in.
 
-.. list-table:: Scan chains (run 4)
-   :header-rows: 1
+.. include:: integration_scan.inc
 
-   * - chains
-     - domain
-     - length
-     - inverted at ``scan_out``
-   * - 0 to 10
-     - ``core``
-     - 621 each
-     - yes
-   * - 11
-     - ``core``
-     - 622
-     - no
-   * - 12, 13
-     - ``enc``
-     - 536 each
-     - no
-   * - 14
-     - ``obs``
-     - 172
-     - no
-   * - 15
-     - ``cfg``
-     - 92
-     - no
-
-The 16 chains hold 8,789 flip-flops.
 The order of every chain is written by the flow to ``build/flow/scan_chains.txt``, one line a flip-flop with its position and whether it holds the inverse of the value at ``scan_in``.
 
 Hand-off views
@@ -512,11 +301,10 @@ It differs from ``constraints/func.sdc`` and ``constraints/shift.sdc`` as follow
 
 * Every clock is propagated, where the committed files leave that to the session.
 * Every budget that counts from the mean arrival names one register's clock pin in ``-reference_pin``, the register nearest the mean that ``at_mean_arrival`` picks. The file therefore needs no helper script.
-* That register differs from corner to corner, as the sign-off picks it in a session of each corner, so there is one file for each mode and corner. Each register lies within 0.5 ps of its corner's mean (run 4).
+* That register differs from corner to corner, as the sign-off picks it in a session of each corner, so there is one file for each mode and corner. Its offset from the mean is given in the table of clock arrival.
 * Loops and bus patterns are expanded bit by bit, and exceptions that share a value are merged. The comments with the reasons for each exception stay in the committed files.
 * Times are in ps and capacitances in fF, the units of the ASAP7 Liberty, with no ``set_units`` line. A session whose first library uses ns must scale the file.
 
-In run 4 each written file held the same constraints as the sign-off's own record of the committed ones at that mode and corner, line for line once ns were converted to ps.
 The driving cell on every input and the output loads stand for the top and are kept as signed off.
 A top that times the block in context replaces them with its own drivers and wires.
 
@@ -545,8 +333,12 @@ The model therefore already carries the block's 5% derate, and the top must not 
 
 The model has one table an arc, for the late path.
 At an output it therefore gives the early arrival of the latest path, not of the earliest one, and hold at the top on the block's outputs reads optimistic.
-In run 4 the early arrival from the model was 29.6 ps later than the block's own at ``dac_valid`` at FF, and 198.4 ps later at ``enc_tready`` at SS.
+The check of the views notes by how much the model's early arrival at each output trails the block's own.
+
+.. include:: integration_model.inc
+
 Hold on paths from the block's outputs must be timed flat at the top, from the netlist and the SPEF, and not from the timing model.
+
 Estimates
 ~~~~~~~~~
 
