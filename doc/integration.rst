@@ -333,7 +333,7 @@ The model therefore already carries the block's 5% derate, and the top must not 
 
 The model has one table an arc, for the late path.
 At an output it therefore gives the early arrival of the latest path, not of the earliest one, and hold at the top on the block's outputs reads optimistic.
-The check of the views notes by how much the model's early arrival at each output trails the block's own.
+For each interface, the check of the views notes how much later the model's early arrival is than the block's own at the output it names.
 
 .. include:: integration_model.inc
 

@@ -334,16 +334,18 @@ def clock_check_table(run, views, groups):
             words = line.split()
             if line.startswith("parasitics:"):
                 sources.add(words[1])
-            elif words[1:3] == ["core", "skew"]:
-                skew = parse(rf"(PASS|FAIL) core skew {corner} ([\d.]+) ps \(limit ([\d.]+), .*\)", line, path).groups()
-            elif words[1:3] == ["core", "insertion"]:
-                insertion = parse(rf"(PASS|FAIL) core insertion {corner} ([\d.]+) ps \(limit ([\d.]+)\)", line, path).groups()
+            elif words[2:3] == ["skew"]:
+                skew = parse(rf"(PASS|FAIL) (\w+) skew {corner} ([\d.]+) ps \(limit ([\d.]+), .*\)", line, path).groups()
+            elif words[2:3] == ["insertion"]:
+                insertion = parse(rf"(PASS|FAIL) (\w+) insertion {corner} ([\d.]+) ps \(limit ([\d.]+)\)", line, path).groups()
             elif words[1:2] == ["offset"]:
                 match = parse(rf"(PASS|FAIL) offset (\w+) {corner} ([-+]?[\d.]+) ps \(worst member, plan ([-+]?[\d.]+), error ([-+]?[\d.]+), tolerance ([\d.]+)\)",
                               line, path)
                 errors[match.group(2)] = (match.group(1), float(match.group(5)))
             elif line.startswith("clock_check"):
-                verdict = parse(rf"clock_check {corner}: (PASS|FAIL)", line, path).group(1)
+                verdict = parse(rf"clock_check {corner}: (PASS|FAIL, \d+ missed)", line, path).group(1)
+            elif line.startswith("FAIL cannot run"):
+                raise InputError(f"{path}: the clock check did not run: {line.strip()}")
         if not (skew and insertion and verdict and errors):
             raise InputError(f"{path}: no skew, insertion, offset or verdict line")
         for group in groups:
@@ -353,9 +355,10 @@ def clock_check_table(run, views, groups):
             if abs(errors[group[0]][1] - table_error) > 0.05:
                 differences.append(f"{literal(group[0])} at {corner} ({signed(errors[group[0]][1])} against {signed(table_error)})")
         passed = sum(1 for status, error in errors.values() if status == "PASS")
-        rows.append((corner, f"{float(skew[1]):.1f} ({float(skew[2]):g})", f"{float(insertion[1]):.1f} ({float(insertion[2]):g})",
+        judged = skew[1]
+        rows.append((corner, f"{float(skew[2]):.1f} ({float(skew[3]):g})", f"{float(insertion[2]):.1f} ({float(insertion[3]):g})",
                      f"{passed} of {len(errors)}", verdict))
-    header = ("corner", "``core`` skew, unscheduled sinks (limit)", "``core`` insertion (limit)", "offsets within tolerance", "verdict")
+    header = ("corner", f"``{judged}`` skew, unscheduled sinks (limit)", f"``{judged}`` insertion (limit)", "offsets within tolerance", "verdict")
     lines = list_table(f"Clock check in ps ({run})", header, rows)
     source = " and ".join(literal(name) for name in sorted(sources)) or "an unnamed SPEF"
     if differences:
@@ -368,25 +371,28 @@ def clock_check_table(run, views, groups):
 
 
 def model_table(run, path):
+    # the views check has written the note in two forms, with and without the two early arrivals
+    forms = (r"note: liberty (SS|TT|FF): (\S+) early ([\d.]+) ps, block ([\d.]+), so hold at the top reads ([\d.]+) ps optimistic there",
+             r"note: liberty (SS|TT|FF): (\S+) early arrival ([\d.]+) ps later in the model than in the block, so hold at the top reads optimistic there")
     found = {}
     verdict = None
     for line in read_text(path).splitlines():
         if line.startswith("note: liberty"):
-            match = parse(r"note: liberty (SS|TT|FF): (\S+) early ([\d.]+) ps, block ([\d.]+), so hold at the top reads ([\d.]+) ps optimistic there",
-                          line, path)
-            found[match.group(2), match.group(1)] = float(match.group(5))
+            match = re.fullmatch(forms[0], line.strip()) or parse(forms[1], line, path)
+            corner, output, late = match.group(1), match.group(2), float(match.groups()[-1])
+            found.setdefault(output.split("_")[0], {})[corner] = (late, output)
         elif line.startswith("views_check"):
             verdict = parse(r"views_check: (PASS|FAIL.*)", line, path).group(1)
     if not found or verdict is None:
         raise InputError(f"{path}: no notes on early arrival or no verdict line")
-    outputs = list(dict.fromkeys(output for output, corner in found))
     rows = []
-    for output in outputs:
+    for interface, corners in found.items():
         for corner in CORNERS:
-            if (output, corner) not in found:
-                raise InputError(f"{path}: no note on {output} at {corner}")
-        rows.append((literal(output), *(f"{found[output, corner]:.1f}" for corner in CORNERS)))
-    lines = list_table(f"Early arrival of the timing model after the block's own, in ps ({run})", ("output", "SS", "TT", "FF"), rows)
+            if corner not in corners:
+                raise InputError(f"{path}: no note on the {interface} outputs at {corner}")
+        rows.append((literal(interface + "_*"), *(f"{corners[corner][0]:.1f} at {literal(corners[corner][1])}" for corner in CORNERS)))
+    title = f"Early arrival of the timing model after the block's own, in ps ({run})"
+    lines = list_table(title, ("outputs", "SS", "TT", "FF"), rows)
     return lines + [f"The check of the views in {run} ended with ``views_check: {verdict}``.", ""]
 
 
