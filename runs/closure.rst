@@ -279,6 +279,21 @@ From the fifth pass on, each pass took no time and left the same 250 markers up 
 
 The marker report counts 181 shorts, 45 end-of-line keep-outs, 16 metal spacing, 5 end-of-line spacing, 2 cut spacing and 1 cut short.
 Shift hold came out at +23.0, +19.0 and +10.8 ps at SS, TT and FF with 37.7 ps of clock-pin slew, but the session took 40.1 minutes against 30.0 for the full reroute.
+A further trial removed the wires of every net that the marker report names (374 nets) and ran the detailed router again, three rounds in all.
+Each round began near 1,390 markers and ended at the same 250, mostly the same thin M2 shorts between an old net and a new hold buffer's net:
+
+.. code-block:: text
+
+   eco_shift: round 1, 374 nets in markers routed again
+   [INFO DRT-0199]   Number of violations = 1395.
+   ...
+   [INFO DRT-0199]   Number of violations = 250.
+   eco_shift: round 2, 374 nets in markers routed again
+   [INFO DRT-0199]   Number of violations = 1391.
+   ...
+   [INFO DRT-0199]   Number of violations = 250.
+
+Rerouting the named nets does not clear these markers, so their cause lies outside those nets' wires, and it was not found in this session.
 So the shift session keeps its full reroute. Its 1,758 hold buffers are spread over the whole block, which leaves the router little to gain by keeping the other wires.
 
 The table compares the func session that reroutes every net with the incremental one, on the same routed database.
