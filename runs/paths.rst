@@ -472,4 +472,6 @@ Hold at SS is left to sign-off, which measured 23.0 ps at worst in both modes.
 The reset recovery class covers the synchronizers' asynchronous pins only.
 The synchronized resets are ordinary data paths and appear under the reset release class.
 Each class reports its single worst path, so the next paths of a class, and the paths of units outside the classes other than the block's worst, are not listed.
-``make path-classes`` was run on run 4's layout only, and will be run again on the layout of the clean run.
+``make signoff`` of run 6 (``release.rst``) ran ``make path-classes`` again, and the same classes limit each check there.
+Functional setup at SS is limited by reset release at 54.4 ps and the LMS update loop at 66.1 ps, functional hold at FF by the encoder inputs at 4.8 ps and the register ports at 8.2 ps, and shift hold at FF by scan shift at 11.0 ps and the lane table inputs at 11.9 ps.
+The tables above stay those of run 4.

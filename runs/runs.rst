@@ -173,3 +173,25 @@ Clocks are ideal up to placement, so hold is not judged there. The rows from the
      - 64,987
      - 9,505
      - ``closure.rst``
+   * - run 5: run 4's flow from a clean clone at 8 threads
+     - 4094848, then 380be96's views and checks
+     - GDS, sign-off PASS
+     - +18.1 func
+     - 0
+     - equal to run 4
+     - 0
+     - 0 router markers, 0 from the deck
+     - 64,987
+     - 9,505
+     - ``release.rst``
+   * - run 6: release run, incremental func ECO session
+     - daecd7b
+     - GDS, sign-off, release
+     - +19.2 func, +1,608 shift
+     - 0
+     - +4.8 func (FF), +11.0 shift (FF)
+     - 0
+     - 0 router markers, 0 from the deck
+     - 65,004
+     - 9,506
+     - ``release.rst``

@@ -1,16 +1,16 @@
 name,figure,value
 holtite_dpd,bench_chip_to_dac_cycles,12
 holtite_dpd,bench_dac_samples_per_kcycle,4000
-holtite_dpd,cell_area_um2,9504.75
+holtite_dpd,cell_area_um2,9505.99
 holtite_dpd,core_area_um2,25436.9
 holtite_dpd,die_area_um2,26873.9
 holtite_dpd,excepted_endpoints,488
 holtite_dpd,exceptions,8
-holtite_dpd,hold_slack_ns,0.005084
+holtite_dpd,hold_slack_ns,0.004775
 holtite_dpd,max_delays_ns,14.947
 holtite_dpd,period_ns,0.947
-holtite_dpd,power_mw,76.2359
-holtite_dpd,setup_slack_ns,0.018093
+holtite_dpd,power_mw,76.2343
+holtite_dpd,setup_slack_ns,0.019197
 holtite_dpd,synth_cells,54736
 holtite_dpd,timed_endpoints,45420
-holtite_dpd,wire_length_um,357071
+holtite_dpd,wire_length_um,357087

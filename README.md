@@ -5,13 +5,9 @@ It frames coded bits from the LDPC encoder into pi/2-BPSK, QPSK or 16-QAM chips,
 An adapter captures predistorter inputs and observation-receiver samples, aligns them on a unique word and trains the tables by LMS.
 The block is one flat level, `holtite_dpd`, in ASAP7 at 1.056 GHz (947 ps), with about 54,700 synthesized cells and 13 SRAM macros on a notched outline.
 
-![routed layout, cells coloured by unit](runs/final.png)
+![routed layout of run 6, cells coloured by unit](runs/final.png)
 
-The picture shows the routed design of run 4 in `runs/closure.rst`: lanes 0 to 3 in red, orange, yellow and green-yellow inside their placement regions, the resampler in green, the framer in cyan, the LMS in blue, the aligner in purple, the rest of the adapter in magenta and the encoder FIFO in grey, with the macros outlined.
-
-**Status: signed off by the sign-off command, with one own check open.** Run 4 (the flow of commit bc2b90d, `runs/closure.rst`) reached a routed, streamed GDS, and `signoff run --record` on it gave SIGNOFF PASS with 28 checks passed, among them slack and electrical checks in both modes, clocks, RTL comparison, equivalence, crossings, gate simulation, routing, IR drop, DRC and LVS.
-The project's own checks (scan shift, four-state simulation, cell mix and the clock check at SS and FF) pass on the same layout.
-Open in `signoff/pending`: the Liberty timing model of `make views` is 8 to 10 ps optimistic on the `core_clk` to `dac_valid` arc (2% allowed).
+The picture shows the routed design of run 6, the release run (`runs/release.rst`): lanes 0 to 3 in red, orange, yellow and green-yellow inside their placement regions, the resampler in green, the framer in cyan, the LMS in blue, the aligner in purple, the rest of the adapter in magenta and the encoder FIFO in grey, with the macros outlined.
 
 RTL freeze is declared at commit 9971537 (see the specification, section RTL freeze).
 From then on an RTL change needs a reason from a report, a review or a failing test, written in its commit.
@@ -19,26 +15,32 @@ The design is one level, so its flat timing is the sign-off timing itself.
 
 ## Targets
 
-Figures come from run 4 (`runs/closure.rst`), judged by `signoff run` and the project's own checks.
+Figures come from run 6 (`runs/release.rst`), a clean clone of commit daecd7b built by `make signoff` at the pinned 8 threads, judged by `signoff run` and the project's own checks.
 
-| target (statement of work) | limit | measured | run |
+| target (statement of work) | limit | measured | source |
 |---|---|---|---|
-| setup at SS 0.63 V 100 C with OCV, both modes | slack >= 0 | func +18.1 ps at SS (+255.7 at TT, +362.1 at FF); shift +1,578 ps at SS | run 4, sign-off |
-| hold at SS and at the fast corner, both modes | slack >= 0 | func +23.0 ps at SS, +5.1 ps at FF; shift +23.0 ps at SS, +10.9 ps at FF | run 4, sign-off |
-| core skew, excluding scheduled offsets | <= 80 ps | 43.9 ps at SS, 34.1 ps at FF | `make clock-check`, flow extraction |
-| core insertion delay | <= 350 ps | 336.9 ps at SS, 219.3 ps at FF | `make clock-check`, flow extraction |
-| skew schedule, every offset within 15 ps of plan at both corners | 15 ps | worst member 9.2 ps from plan at SS and 10.4 ps at FF (LMS loop); macros within 6.6 ps | `make clock-check`, `constraints/skew_schedule.tsv` |
-| hold buffers | < 10% of standard-cell area | 5.05% | `make cell-mix` |
-| SLVT cells | <= 32% | 2.00% (1,298 of 64,987) | `make cell-mix` |
-| size | about 50,000 cells (statement of work); locked ceiling 100,000 | 54,736 synthesized cells at TAPS 6, the bottom of the accepted range. The planned size is corrected to about 55,000 (lanes about 7,600 cells each, LMS 9,298), with nothing padded or cut | synthesis log |
-| starting utilization | 52% | 51.9% over the notched core (W 207.36 um, H 129.60 um) | floorplan log |
-| static IR drop per rail | <= 3% | 1.63% VDD, 1.64% VSS (estimate: macro power from the statement of work) | run 4, sign-off |
+| setup at SS 0.63 V 100 C with OCV, both modes | slack >= 0 | func +19.2 ps at SS (+258.0 at TT, +364.9 at FF); shift +1,607.9 ps at SS | sign-off |
+| hold at SS and at the fast corner, both modes | slack >= 0 | func +23.2 ps at SS, +4.8 ps at FF; shift +23.2 ps at SS, +11.0 ps at FF | sign-off |
+| core skew, excluding scheduled offsets | <= 80 ps | 43.9 ps at SS, 34.8 ps at FF | `make clock-check`, sign-off extraction |
+| core insertion delay | <= 350 ps | 337.6 ps at SS, 219.3 ps at FF | `make clock-check`, sign-off extraction |
+| skew schedule, every offset within 15 ps of plan at both corners | 15 ps | worst member 9.9 ps from plan at SS and 9.6 ps at FF (LMS loop), macro groups within 5.1 ps | `make clock-check`, `constraints/skew_schedule.tsv` |
+| hold buffers | < 10% of standard-cell area | 5.07% | `make cell-mix` |
+| SLVT cells | <= 32% | 2.00% (1,298 of 65,004) | `make cell-mix` |
+| size | about 50,000 cells (statement of work); locked ceiling 100,000 | 54,736 synthesized cells at TAPS 6, the bottom of the accepted range. The planned size is corrected to about 55,000 (lanes about 7,600 cells each, LMS 9,298), with nothing padded or cut | synthesis log, sign-off |
+| outline | bounding box <= 26,874 um2 | 26,874 um2 (W 207.36 um by H 129.60 um, notched) | sign-off goal |
+| starting utilization | 52% | 51.9% over the notched core | floorplan log |
+| static IR drop per rail | <= 3% | 1.63% VDD, 1.64% VSS (estimate: macro power from the statement of work) | sign-off |
 | first chip at the resampler to first DAC sample | <= 16 cycles | 12 cycles | bench `+test=workload` |
 | DAC samples per 1,000 core cycles inside frames | >= 4,000 | 4,000 | bench `+test=workload` |
 
 Power on the workload is 76.2 mW, of which 67.8 mW is in the macros (an estimate, since their views are typical only).
-Bench 12 runs pass, with 99.1% of lines and 97.7% of branches covered and 27 of 30 and 18 of 20 mutants caught; three of the remaining survivors are proved equivalent to the design.
-Clock-pin slew is at most 35.5 ps at TT (60 allowed), and the router and the kit's DRC deck report no violation.
+Clock-pin slew is at most 35.7 ps at TT (60 allowed), and the router and the kit's DRC deck report no violation.
+Bench 12 runs pass, with 99.1% of lines and 97.7% of branches covered and 27 of 30 and 18 of 20 mutants caught; three of the remaining survivors are proved equivalent to the design (`runs/bench-mutants.rst`).
+The worst path of each timing class in both modes is tabulated in `runs/paths.rst` (run 4, with the limiting classes of run 6).
+
+## Release 1.0
+
+RELEASE_SECTION
 
 ## Layout of the repository
 
@@ -56,6 +58,7 @@ Clock-pin slew is at most 35.5 ps at TT (60 allowed), and the router and the kit
 | `flow/` | synthesis, scan, floorplan, pins, power grid, placement, shift-mode repair, clock tree, routing, ECO, stream and hand-off view scripts |
 | `scripts/` | the project's own checks and the layout picture |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
+| `views/` | hand-off abstract and timing models of the release run, written by `make views` and held to the rebuilt ones by sign-off |
 | `runs/` | run table and run records |
 
 ## Tools
@@ -72,7 +75,8 @@ The test command, which CI runs, is:
 It runs the model's self-checks, the proofs of the crossing reset handshake and of three equivalent mutants, `signoff run signoff/holtite_dpd.toml --only lock,design,bench,mutants,coverage`, the flow through global placement, the floorplan and scan check, and `signoff run --early` on the placed database.
 Build results go to `build/`, which may be a link to a cache folder.
 
-`make signoff` builds the flow to the GDS (`make gds`: clock tree, global and detailed routing, the ECO stage, filler, stream) and the hand-off views (`make views`: abstract LEF, Liberty models and SPEF at SS, TT and FF, the SDC of both modes, the netlist and the achieved skew schedule, each read back), runs the full `signoff run`, which reads the views, and last the project's own checks of what the sign-off command does not measure (`make own-checks`), since the clock check reads the extraction of that run:
+`make signoff` builds the flow to the GDS (`make gds`: clock tree, global and detailed routing, the ECO stage, filler, stream) and the hand-off views (`make views`: abstract LEF, Liberty models and SPEF at SS, TT and FF, the SDC of each mode at SS, TT and FF, the netlist, the clock insertion and the achieved skew schedule, each read back), runs the full `signoff run`, which reads the views, then the project's own checks of what the sign-off command does not measure (`make own-checks`), since the clock check reads the extraction of that run, and last the table of worst paths by class (`make path-classes`).
+Every stage runs at 8 threads, fixed in the Makefile, so that a rebuild repeats the recorded layout.
 
 | target | checks |
 |---|---|
@@ -81,6 +85,8 @@ Build results go to `build/`, which may be a link to a cache folder.
 | `make clock-check` | core skew and insertion delay, and every skew-schedule offset against plan, at SS and at FF |
 | `make cell-mix` | hold-buffer area against standard-cell area, and the share of SLVT cells |
 | `make check-floorplan` | starting utilization, keep-outs, pin sides, macro orientation and M4 track alignment, chains, routing layers |
+| `make views` | abstract against the technology and the netlist, every interface arc of the timing models against the block's own timing at its corner, SPEF and SDC read back |
+| `make path-classes` | worst path of each timing class at SS (setup) and FF (hold) in both modes; fails when a class matches no path |
 
 Every step of `make signoff` runs even when one before it failed.
 The sign-off run plants the faults of `signoff/holtite_dpd.toml` in copies of the project and its build, and each own check and the view check must pass on the clean copy and fail on its damaged one.
