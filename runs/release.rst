@@ -60,7 +60,47 @@ The sign-off run passed every check but ``rebuilt``, because the committed views
 The views of run 6 were then committed (465a0df), and the clone was updated to that commit.
 The update changes no input of any flow stage: the content stamps of every stage, recomputed by make, stayed as they were, so nothing was rebuilt.
 On that layout ``signoff run --record`` gave ``SIGNOFF PASS holtite_dpd: 30 passed; not applicable: frozen, antenna, levels, record``, with 27 of 30 and 18 of 20 mutants caught, and its figures are in ``signoff.csv``.
-RELEASE_VERDICT
+``signoff run --release`` on commit d791537, which allows nothing open, passed every check (excerpt of its log):
+
+.. code-block:: text
+
+   N/A frozen the configuration freezes nothing
+   PASS lock 2 of 2 items passed, 0 s
+   PASS rebuilt 4 of 4 items passed, 0 s
+   N/A antenna the kit has no antenna rules
+   PASS placement 4 of 4 items passed, 27 s
+   PASS size 2 of 2 items passed, 32 s
+   PASS structure 6 of 6 items passed, 35 s
+   PASS grid 7 of 7 items passed, 37 s
+   PASS design 14 of 14 items passed, 72 s
+   PASS equiv 6 of 6 items passed, 75 s
+   PASS parasitics 3 of 3 items passed, 137 s
+   PASS electrical 13 of 13 items passed, 138 s
+   PASS slack 45 of 45 items passed, 139 s
+   PASS corners 11 of 11 items passed, 139 s
+   PASS crossings 18 of 18 items passed, 196 s
+   PASS lvs 7 of 7 items passed, 229 s
+   PASS coverage 3 of 3 items passed, 366 s
+   PASS bench 19 of 19 items passed, 424 s
+   PASS exceptions 3 of 3 items passed, 459 s
+   PASS constrained 19 of 19 items passed, 459 s
+   PASS clocks 19 of 19 items passed, 460 s
+   PASS sdc 24 of 24 items passed, 460 s
+   PASS power 6 of 6 items passed, 539 s
+   PASS macros 19 of 19 items passed, 613 s
+   PASS routing 5 of 5 items passed, 633 s
+   PASS ir 2 of 2 items passed, 698 s
+   PASS rtl 7 of 7 items passed, 701 s
+   PASS gatesim 24 of 24 items passed, 740 s
+   PASS drc 3 of 3 items passed, 769 s
+   PASS mutants 2 of 2 items passed, 867 s
+   N/A levels no macro is a hardened block with a gds and no netlist
+   PASS goals 3 of 3 items passed, 0 s
+   PASS faults 8 of 8 items passed, 252 s
+   PASS record 17 of 17 items passed, 0 s
+   SIGNOFF PASS holtite_dpd: 31 passed; not applicable: frozen, antenna, levels
+
+``.ci/run`` on a clean clone of the same commit, with an empty home folder, passed in 18.6 minutes.
 
 .. list-table:: Run 4 against run 6
    :header-rows: 1
