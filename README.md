@@ -41,7 +41,9 @@ The worst path of each timing class in both modes is tabulated in `runs/paths.rs
 ## Release 1.0
 
 Release 1.0 is the layout of run 6 (`runs/release.rst`), built by `make signoff` from a clean clone of commit daecd7b at 8 threads, with the views and records of commit d791537.
-On that layout `signoff run --record` gave SIGNOFF PASS with 30 checks passed, and `signoff run --release`, which allows nothing open, gave SIGNOFF PASS with 31 checks passed.
+The `make signoff` of that clone failed only `rebuilt`, because the committed views were still run 4's, so run 6's views were committed and the clone updated, which left every flow stage's input unchanged and rebuilt nothing.
+On that layout `signoff run --record` then gave SIGNOFF PASS with 30 checks passed, and `signoff run --release`, which allows nothing open, gave SIGNOFF PASS with 31 checks passed.
+A `make signoff` from a fresh clone of the release commit itself has not been completed yet.
 Every own check (scan shift, four-state simulation, clock check at SS and FF, cell mix) and the view check passed, and the sign-off run planted a fault for each of them, which each one caught.
 `signoff/pending` is empty.
 
