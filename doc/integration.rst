@@ -275,7 +275,10 @@ The GDS is ``build/flow/final.gds`` from ``make gds``.
      - final netlist, without supply ports
      - none
    * - ``holtite_dpd_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - timing model, from ``write_timing_model``
+     - timing model with the late arrivals, from ``write_timing_model``
+     - SS, TT and FF, functional mode
+   * - ``holtite_dpd_SS_early.lib``, ``_TT_early.lib``, ``_FF_early.lib``
+     - the same model with the early arrivals at the outputs, read with ``read_liberty -min``
      - SS, TT and FF, functional mode
    * - ``holtite_dpd_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - parasitics, from ``extract_parasitics``
@@ -303,7 +306,7 @@ It differs from ``constraints/func.sdc`` and ``constraints/shift.sdc`` as follow
 * Every budget that counts from the mean arrival names one register's clock pin in ``-reference_pin``, the register nearest the mean that ``at_mean_arrival`` picks. The file therefore needs no helper script.
 * That register differs from corner to corner, as the sign-off picks it in a session of each corner, so there is one file for each mode and corner. Its offset from the mean is given in the table of clock arrival.
 * Loops and bus patterns are expanded bit by bit, and exceptions that share a value are merged. The comments with the reasons for each exception stay in the committed files.
-* Times are in ps and capacitances in fF, the units of the ASAP7 Liberty, with no ``set_units`` line. A session whose first library uses ns must scale the file.
+* Times are in ps and capacitances in fF, the units of the ASAP7 Liberty, which a ``set_units`` line states. OpenSTA warns where a library's units differ, and the read-back fails on that warning.
 
 The driving cell on every input and the output loads stand for the top and are kept as signed off.
 A top that times the block in context replaces them with its own drivers and wires.
@@ -324,20 +327,25 @@ The model therefore already carries the block's 5% derate, and the top must not 
      - left out
    * - setup and hold at every functional input against its clock, setup only at the four reset ports
      - scan shift, so the ``scan_*`` ports have no arcs
-   * - clock to output at ``dac_*``, ``enc_tready``, ``cfg_rdata`` and ``cfg_ack``
+   * - clock to output at ``dac_*``, ``enc_tready``, ``cfg_rdata`` and ``cfg_ack``, late in the model and early in the early model
      - paths inside the block, crossings included
    * - insertion delay of the four functional clocks, in ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs for the top's clock tree builder. The clock-to-output, setup and hold arcs already contain it, and OpenSTA added nothing further on a wrapper with propagated clocks
-     - the early arrival of the earliest path at an output
-   * - ``VDD`` and ``VSS`` as input pins without arcs
      - signal integrity and power
+   * - ``VDD`` and ``VSS`` as input pins without arcs
+     -
 
-The model has one table an arc, for the late path.
-At an output it therefore gives the early arrival of the latest path, not of the earliest one, and hold at the top on the block's outputs reads optimistic.
-For each interface, the check of the views notes how much later the model's early arrival is than the block's own at the output it names.
+A Liberty arc holds one delay table, so the early arrivals at the outputs are written into a second library of each corner.
+The early model differs from the model only in its clock-to-output tables, each scaled to the block's derated arrival on the earliest path, and in its library name.
+The top reads both, for example at the fast corner:
+
+.. code-block:: tcl
+
+   read_liberty -corner FF -max holtite_dpd_FF.lib
+   read_liberty -corner FF -min holtite_dpd_FF_early.lib
+
+Read alone, the model gives hold at the top the late arrival of the latest path, which is later than the block's early arrival by the figures below, so hold on the block's outputs would read optimistic by as much.
 
 .. include:: integration_model.inc
-
-Hold on paths from the block's outputs must be timed flat at the top, from the netlist and the SPEF, and not from the timing model.
 
 Estimates
 ~~~~~~~~~
@@ -359,7 +367,7 @@ Checks
    * - netlist
      - Every port, bit by bit, is a pin of the abstract, and the counts agree.
    * - timing model
-     - ``read_liberty`` reads each corner, and every pin of the abstract is a pin of the model. Every arc of the four interfaces is timed on a wrapper with the block's loads: clock to output at ``dac_*``, ``enc_tready``, ``cfg_rdata`` and ``cfg_ack``, setup and hold at both edges of every ``obs_*``, ``enc_*`` and ``cfg_*`` data input, and setup at the four reset inputs. A late arc may undercut the block by 2% (of the arrival, or of the delays that a setup arc lumps) and must lie nearest the block's own corner, and a hold arc may undercut the block's margin by 0.5 ps of rounding only.
+     - ``read_liberty`` reads each corner's model with ``-max`` and its early model with ``-min``, and every pin of the abstract is a pin of the model. Every arc of the four interfaces is timed on a wrapper with the block's loads: clock to output at ``dac_*``, ``enc_tready``, ``cfg_rdata`` and ``cfg_ack``, setup and hold at both edges of every ``obs_*``, ``enc_*`` and ``cfg_*`` data input, and setup at the four reset inputs. A late arc may undercut the block by 2% (of the arrival, or of the delays that a setup arc lumps) and must lie nearest the block's own corner. A hold arc may undercut the block's margin, and an early arc of the early model may exceed the block's early arrival, by 0.5 ps of rounding only.
    * - parasitics
      - ``read_spef`` reads each file back. ``report_parasitic_annotation`` may list only drivers whose net has no load, and no net may be annotated in part.
    * - constraints

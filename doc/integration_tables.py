@@ -372,29 +372,45 @@ def clock_check_table(run, views, groups):
     return lines
 
 
-def model_table(run, path):
-    # the views check has written the note in two forms, with and without the two early arrivals
-    forms = (r"note: liberty (SS|TT|FF): (\S+) early ([\d.]+) ps, block ([\d.]+), so hold at the top reads ([\d.]+) ps optimistic there",
-             r"note: liberty (SS|TT|FF): (\S+) early arrival ([\d.]+) ps later in the model than in the block, so hold at the top reads optimistic there")
-    found = {}
+def model_table(run, checks):
+    # the early model against the block, from the views check, and how much later the late arrival is at the block
+    path = checks / "views_check.log"
+    pattern = (r"(PASS|FAIL) liberty (SS|TT|FF): (\w+) early clock to output, \d+ arcs?, least room at (\S+) \S+: "
+               r"model ([-\d.]+) ps, block ([-\d.]+)")
+    early = {}
     verdict = None
     for line in read_text(path).splitlines():
-        if line.startswith("note: liberty"):
-            match = re.fullmatch(forms[0], line.strip()) or parse(forms[1], line, path)
-            corner, output, late = match.group(1), match.group(2), float(match.groups()[-1])
-            found.setdefault(output.split("_")[0], {})[corner] = (late, output)
+        if " early clock to output" in line:
+            match = parse(pattern, line, path)
+            early.setdefault(match.group(3), {})[match.group(2)] = match.groups()
         elif line.startswith("views_check"):
             verdict = parse(r"views_check: (PASS|FAIL.*)", line, path).group(1)
-    if not found or verdict is None:
-        raise InputError(f"{path}: no notes on early arrival or no verdict line")
+    if not early or verdict is None:
+        raise InputError(f"{path}: no early clock-to-output lines or no verdict line")
+
+    spread = {}
+    for corner in CORNERS:
+        arcs = checks / f"block_arcs_{corner}.txt"
+        for line in read_text(arcs).splitlines():
+            if line.startswith("output "):
+                match = parse(r"output (\S+) \S+ [\d.]+ ([\d.]+) ([\d.]+)", line, arcs)
+                interface = match.group(1).split("_")[0]
+                value = float(match.group(2)) - float(match.group(3))
+                if value > spread.setdefault(interface, {}).get(corner, (-1.0, ""))[0]:
+                    spread[interface][corner] = (value, match.group(1))
+
     rows = []
-    for interface, corners in found.items():
+    for interface, corners in early.items():
         for corner in CORNERS:
-            if corner not in corners:
-                raise InputError(f"{path}: no note on the {interface} outputs at {corner}")
-        rows.append((literal(interface + "_*"), *(f"{corners[corner][0]:.1f} at {literal(corners[corner][1])}" for corner in CORNERS)))
-    title = f"Early arrival of the timing model after the block's own, in ps ({run})"
-    lines = list_table(title, ("outputs", "SS", "TT", "FF"), rows)
+            if corner not in corners or corner not in spread.get(interface, {}):
+                raise InputError(f"{path}: no early clock-to-output figure for the {interface} outputs at {corner}")
+            status, _, _, pin, model, block = corners[corner]
+            value, widest = spread[interface][corner]
+            rows.append((literal(interface + "_*"), corner, f"{float(model):.1f} / {float(block):.1f} at {literal(pin)} ({status})",
+                         f"{value:.1f} at {literal(widest)}"))
+    title = f"Early clock to output, in ps ({run})"
+    header = ("outputs", "corner", "early model / block, least room", "late minus early at the block, widest")
+    lines = list_table(title, header, rows)
     return lines + [f"The check of the views in {run} ended with ``views_check: {verdict}``.", ""]
 
 
@@ -473,7 +489,7 @@ def main():
             "port_registers": port_register_table(run, report, report_path),
             "skew": schedule_table(run, means, groups),
             "clock_check": clock_check_table(run, views, groups),
-            "model": model_table(run, views / "checks" / "views_check.log"),
+            "model": model_table(run, views / "checks"),
             "scan": scan_table(run, flow / "scan_chains.txt"),
         }
     except InputError as error:

@@ -115,13 +115,15 @@ judge [expr {![llength $missing] && [llength $netlist_ports] == $signal_count}] 
 set corners {SS TT FF}
 define_corners {*}$corners
 foreach corner $corners {
-  read_liberty -corner $corner $views/${top}_$corner.lib
-  set cell [lindex [get_lib_cells ${top}_$corner/$top] 0]
-  set lib_pins [lmap port [get_lib_pins -of_objects $cell] { get_name $port }]
-  set arcs 0
-  foreach arc_set [$cell timing_arc_sets] { incr arcs }
-  set missing [lmap pin $lef_pins { if {$pin in $lib_pins} continue; set pin }]
-  judge [expr {![llength $missing]}] "liberty $corner: [llength $lib_pins] pins, $arcs timing arc sets, [llength $missing] abstract pins missing"
+  foreach {side library} [list max ${top}_$corner min ${top}_${corner}_early] {
+    read_liberty -corner $corner -$side $views/$library.lib
+    set cell [lindex [get_lib_cells $library/$top] 0]
+    set lib_pins [lmap port [get_lib_pins -of_objects $cell] { get_name $port }]
+    set arcs 0
+    foreach arc_set [$cell timing_arc_sets] { incr arcs }
+    set missing [lmap pin $lef_pins { if {$pin in $lib_pins} continue; set pin }]
+    judge [expr {![llength $missing]}] "liberty $library: [llength $lib_pins] pins, $arcs timing arc sets, [llength $missing] abstract pins missing"
+  }
 }
 
 # every port arc of the four interfaces and the resets, timed through each corner's model on a wrapper, against the block's own figures
@@ -190,7 +192,8 @@ proc model_arrival {port side corner} {
 # undercut the block's margin by 2% of the data and clock delays that it lumps. A hold arc may undercut the block's
 # margin by rounding only, because a hold miss hidden at the top can't be mended by a slower clock. Late figures must
 # also lie nearest the block's at the model's own corner, which a model written with several corners loaded misses.
-# The model keeps one table an arc, the late one, so the early arrival at an output is reported only.
+# The early library, read with -min, must not put an output's early arrival later than the block's by more than
+# rounding, for the same reason.
 set tolerance 0.02
 set rounding 0.5
 foreach corner $corners {
@@ -201,6 +204,7 @@ foreach corner $corners {
       set worst {}
       set missing {}
       set far 0
+      set early_worst {}
       dict for {key figures} [dict get $block_figures $corner $kind] {
         set port [lindex $key 0]
         if {![string match $pattern $port] || ($class ne "reset" && [string match *_rst_n $port])} continue
@@ -215,7 +219,7 @@ foreach corner $corners {
           set model [model_margin $port [lindex $key 1] $kind $corner]
           set allowed [expr {$kind eq "setup" ? $tolerance * $span : $rounding}]
         }
-        if {$model eq ""} {
+        if {$model eq "" || ($kind eq "output" && $model_early eq "")} {
           lappend missing $key
           continue
         }
@@ -228,18 +232,26 @@ foreach corner $corners {
           if {$nearest ne $corner} { incr far }
         }
         if {![llength $worst] || $room < [lindex $worst 0]} {
-          set worst [list $room $key $model $block [expr {$kind eq "output" ? $model_early - $block_early : ""}]]
+          set worst [list $room $key $model $block]
+        }
+        if {$kind eq "output"} {
+          set early_room [expr {$block_early - $model_early + $rounding}]
+          if {![llength $early_worst] || $early_room < [lindex $early_worst 0]} {
+            set early_worst [list $early_room $key $model_early $block_early]
+          }
         }
       }
       if {!$checked} continue
-      lassign $worst room key model block early_offset
+      lassign $worst room key model block
       set label [dict get {output "clock to output" setup "setup" hold "hold"} $kind]
       judge [expr {![llength $missing] && $room >= 0 && !$far}] [format \
         "liberty %s: %s %s, %d arc%s, %d missing, %d nearer another corner, least room at %s %s: model %.1f ps, block %.1f" \
         $corner $class $label $checked [expr {$checked == 1 ? "" : "s"}] [llength $missing] $far [join $key " "] [dict get $clock_of [lindex $key 0]] $model $block]
       if {$kind eq "output"} {
-        puts [format "note: liberty %s: %s early arrival %.1f ps later in the model than in the block, so hold at the top reads optimistic there" \
-          $corner [lindex $key 0] $early_offset]
+        lassign $early_worst room key model block
+        judge [expr {![llength $missing] && $room >= 0}] [format \
+          "liberty %s: %s early clock to output, %d arc%s, least room at %s %s: model %.1f ps, block %.1f" \
+          $corner $class $checked [expr {$checked == 1 ? "" : "s"}] [join $key " "] [dict get $clock_of [lindex $key 0]] $model $block]
       }
     }
   }

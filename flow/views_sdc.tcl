@@ -23,11 +23,21 @@ sta::set_path_divider /
 
 set ::clock_tree_built 1
 if {$read_back} {
-  read_sdc $written_sdc
+  with_output_to_variable read_messages [list read_sdc $written_sdc]
+  puts $read_messages
+  if {[regexp {does not match library} $read_messages]} { error "$written_sdc states units other than the libraries'" }
 } else {
   read_sdc $source_sdc
   set_propagated_clock [all_clocks]
   write_sdc -no_timestamp -digits 3 $written_sdc
+
+  # units stated for the reader, as the kit's libraries give them
+  set handle [open $written_sdc]
+  set text [read $handle]
+  close $handle
+  set handle [open $written_sdc w]
+  puts -nonewline $handle [regsub -line {^current_design .*$} $text "&\nset_units -time ps -capacitance fF -resistance kohm -voltage V -current mA"]
+  close $handle
 }
 
 # figures that both readings must give alike; the timer's messages stay in the log

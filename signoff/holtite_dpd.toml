@@ -207,5 +207,18 @@ build = "python3 -B tests/faults/optimistic_arc.py"
 command = "BUILD=build/flow TOP=holtite_dpd NUM_THREADS=1 openroad -no_init -exit -threads 1 flow/views_check.tcl"
 says = "FAIL liberty SS: enc clock to output"
 needs = ["build/flow/views/holtite_dpd.lef", "build/flow/views/holtite_dpd.v", "build/flow/views/holtite_dpd_SS.lib",
-         "build/flow/views/holtite_dpd_TT.lib", "build/flow/views/holtite_dpd_FF.lib", "build/flow/views/checks/block_arcs_SS.txt",
-         "build/flow/views/checks/block_arcs_TT.txt", "build/flow/views/checks/block_arcs_FF.txt"]
+         "build/flow/views/holtite_dpd_TT.lib", "build/flow/views/holtite_dpd_FF.lib", "build/flow/views/holtite_dpd_SS_early.lib",
+         "build/flow/views/holtite_dpd_TT_early.lib", "build/flow/views/holtite_dpd_FF_early.lib",
+         "build/flow/views/checks/block_arcs_SS.txt", "build/flow/views/checks/block_arcs_TT.txt",
+         "build/flow/views/checks/block_arcs_FF.txt"]
+
+[[fault]]
+name = "late_early_model_arc"
+build = "python3 -B tests/faults/late_early_arc.py"
+command = "BUILD=build/flow TOP=holtite_dpd NUM_THREADS=1 openroad -no_init -exit -threads 1 flow/views_check.tcl"
+says = "FAIL liberty FF: dac early clock to output"
+needs = ["build/flow/views/holtite_dpd.lef", "build/flow/views/holtite_dpd.v", "build/flow/views/holtite_dpd_SS.lib",
+         "build/flow/views/holtite_dpd_TT.lib", "build/flow/views/holtite_dpd_FF.lib", "build/flow/views/holtite_dpd_SS_early.lib",
+         "build/flow/views/holtite_dpd_TT_early.lib", "build/flow/views/holtite_dpd_FF_early.lib",
+         "build/flow/views/checks/block_arcs_SS.txt", "build/flow/views/checks/block_arcs_TT.txt",
+         "build/flow/views/checks/block_arcs_FF.txt"]

@@ -53,9 +53,8 @@ Known limits, none of which fails a check:
 
 - The shift ECO session still removes and reroutes every signal wire. Kept wires left 250 markers that three trials did not clear (`runs/closure.rst`, section Incremental ECO routing).
 - The SRAM macros have typical views only, so every figure through a macro, IR drop and power are estimates.
-- A timing model keeps one table an arc, so an output's early arrival is the late path's, and hold on the block's outputs must be timed flat at the top. The view check's input arcs are compared with figures from the same calculation that writes them.
+- The view check's input arcs are compared with figures from the same calculation that writes them.
 - Five mutants of the draw survive the bench: 2, 4 and 102 are proved equivalent to the design, 16 is caught by the formal check of the handshake, and 92 has no test (`runs/bench-mutants.rst`).
-- The hand-off SDC is in ps and fF and carries no `set_units`.
 
 The hand-off views and the targets that build them:
 
@@ -64,7 +63,7 @@ The hand-off views and the targets that build them:
 | GDS | `build/flow/final.gds` | `make gds` |
 | netlist | `build/flow/views/holtite_dpd.v` | `make views` |
 | abstract | `views/holtite_dpd.lef` (committed) | `make views` |
-| timing models | `views/holtite_dpd_SS.lib`, `_TT.lib`, `_FF.lib` (committed) | `make views` |
+| timing models | `views/holtite_dpd_SS.lib`, `_TT.lib`, `_FF.lib` (late arrivals) and `holtite_dpd_SS_early.lib`, `_TT_early.lib`, `_FF_early.lib` (early arrivals, read with `read_liberty -min`), committed | `make views` |
 | parasitics | `build/flow/views/holtite_dpd_SS.spef`, `_TT.spef`, `_FF.spef` | `make views` |
 | constraints | `build/flow/views/holtite_dpd_func_SS.sdc` and the five other files of each mode and corner | `make views` |
 | clock insertion and achieved skew schedule | `build/flow/views/clock_insertion.txt`, `skew_schedule.txt` | `make views` |
