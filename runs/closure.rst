@@ -224,6 +224,28 @@ Scan shift is not modelled.
 The committed views under ``views/`` are run 4's and must be written again from the layout that is signed off.
 
 
+Early timing model
+------------------
+
+A Liberty arc holds one delay table, so each model gave an output's early arrival as its late one, and a top timing hold against it read the block's outputs later than they switch.
+Run 6's view check noted by how much at the output nearest its limit: 202.3 ps at ``enc_tready`` at SS, 99.0 ps at FF, and 30 to 58 ps on the DAC and register ports.
+OpenSTA reads no ``min_delay_flag`` arc, but it takes a separate library for the early side of a corner (``read_liberty -min``).
+``flow/views.tcl`` therefore writes a second library of each corner, ``holtite_dpd_<corner>_early.lib``, whose clock-to-output tables are scaled to the block's derated arrival on the earliest path, with every other line as in the model.
+
+The view check reads each pair as the top would and now judges the early arcs as it judges hold: the model's early arrival may exceed the block's by 0.5 ps of rounding only.
+On run 6's layout, views written by commit 6fbdd23 passed at every corner (``views_check.log``):
+
+.. code-block:: text
+
+   PASS liberty SS: enc early clock to output, 1 arc, least room at enc_tready enc_clk: model 350.5 ps, block 359.9
+   PASS liberty FF: dac early clock to output, 81 arcs, least room at dac_q[9] core_clk: model 261.5 ps, block 261.9
+   PASS liberty FF: enc early clock to output, 1 arc, least room at enc_tready enc_clk: model 211.5 ps, block 219.2
+
+A copy of the FF early model with the ``dac_valid`` delays raised by 10% failed on that arc (model 275.2 ps, block 250.7), and the sign-off run plants that copy as a fault.
+The late models changed in their first line only.
+The hand-off SDC now carries ``set_units -time ps -capacitance fF -resistance kohm -voltage V -current mA``, and its read-back fails where OpenSTA warns that a unit differs from the libraries'; a copy stating ns failed so.
+
+
 Incremental ECO routing
 -----------------------
 
