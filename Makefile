@@ -176,7 +176,7 @@ early: $(BUILD)/place.odb
 ci: model-test formal function ci-place
 
 # proofs of the crossing reset handshake: safety, a bound on reopening, and a defined state after reset;
-# then three mutants of the draw proved equivalent to the design
+# then four mutants of the draw proved equivalent to the design
 formal:
 	sby -f tests/formal/xreset.sby
 	python3 tests/formal/mutate.py --out build/formal
