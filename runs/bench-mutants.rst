@@ -109,6 +109,9 @@ Mutants 2, 4 and 102 have no test, because they change no output.
    * - 4
      - ``aligner`` and its copy
      - k-induction at depth 4 (smtbmc, yices and z3), with aids that limit the differing sign bits to those that the observation load has not yet replaced
+   * - 92
+     - ``enc_fifo`` and its copy with the mutated ``u_sync_write``, both clocks free to stall, each synchronized reset held for at least 4 edges of both clocks, test enable free
+     - abc pdr, unbounded, on the control outputs, the entry write enables and the read select; then k-induction at depth 1 (smtbmc, yices) on the entries and the read word, given those
    * - 102
      - ``regs`` and its copy behind one ``cfg_port``, both clocks free to stall, each reset port through a synchronizer and held for at least 4 edges of both clocks
      - abc pdr, unbounded
@@ -166,11 +169,51 @@ The draw counts 2, 4 and 102 as survivors still, because its own proof gives up 
      - ``hd_xreset`` stop output in ``cfg_port``
      - the core side reopens before the cfg side can start a request, and the formal handshake check catches it at step 19
    * - 92
-     - ``hd_sync`` of the FIFO write pointer ignoring the clear in its first stage
-     - the pointer is cleared before the crossing lets the core side leave its clearing phase
+     - ``hd_sync`` of the FIFO write pointer loading its first stage during the clear
+     - proved equivalent
    * - 102
      - ``regs.sv``, write data taken in every cycle but the request's
      - proved equivalent
 
 ``signoff run signoff/holtite_dpd.toml --only gatesim`` with this bench on the synthesized and final netlists of the frozen RTL passed 24 of 24 items in 341 s, the scan-mode run and the TX_LATENCY sweep included.
 The TX_LATENCY outcome in the interface document was taken from the RTL's behaviour in this sweep.
+
+Mutant 92
+---------
+
+Mutant 92 holds the enable of ``stage[0] <= d`` at 1 in ``u_enc_fifo.u_sync_write``, so the first stage of the write pointer's synchronizer loads the pointer while the core end clears instead of taking zeros.
+The second stage is still cleared, so the stale pointer can reach ``fifo_valid`` only in the core cycle after the clearing phase ends.
+The core end leaves that phase once it sees the enc end clearing, and it opens only once it sees the enc end waiting.
+The enc end clears its write pointer on the edge on which it starts waiting and stores nothing until the core end's waiting phase reaches it, so the synchronizer holds the cleared pointer in both stages by the time the core end opens.
+
+``tests/formal/mutate.py`` writes the mutated ``hd_sync`` and a copy of ``enc_fifo`` that uses it for ``u_sync_write`` alone.
+The miter in ``tests/formal/fifo_miter.sv`` takes the two synchronized resets as inputs, so it covers the release on a clock edge and the direct reset of scan mode alike.
+It is proved in two parts to stay within a minute.
+abc pdr on the five outputs in one run passed as well, on a form of the miter with the reset ports behind synchronizer models, but took 15 minutes, 14 of them on the 64-bit read word.
+The first part proves ``enc_tready``, ``fifo_valid``, ``fifo_flush``, the 16 entry write enables and the one-hot read select equal, and the second takes those as given and proves the 16 entries, ``fifo_data`` and ``fifo_last`` equal.
+No 64-bit sum is involved, and the second part also passes on z3 (164 s against 27 s on yices).
+
+Both parts were seen to fail.
+A copy whose first stage keeps its value through the clear, instead of loading the pointer, fails the first part at step 26.
+There a word is stored in the first enc cycles of a core reset, the copy's core end opens with the pointer from before the clear, and its ``fifo_valid`` rises over an empty FIFO.
+A copy that stores bit 0 of every word as 0 fails the second part at step 1 in a bounded run (the free test enable opens every entry's clock gate), and its k-induction ends without a proof.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - cae275b
+     - with the proof of 92
+   * - ``make formal``, wall time
+     - 74 s
+     - 90 s
+   * - mutant proofs (first part, second part)
+     - none
+     - 3 s, 27 s
+   * - bench, simulation time of the 12 runs
+     - 4.6 s
+     - 4.6 s
+
+``sby`` runs the tasks of a file in parallel, so the wall time grew by less than the new tasks take, and the machine was shared with a release run.
+The bench is unchanged.
+``signoff run signoff/holtite_dpd.toml --only lock,design,bench,mutants -j 4`` on cae275b passed every check in 277 s of mutants, with 27 of 30 and 18 of 20 caught, and still lists 92 as a survivor, because the draw's own proof gives up on the whole design.

@@ -35,7 +35,7 @@ Figures come from run 6 (`runs/release.rst`), a clean clone of commit daecd7b bu
 
 Power on the workload is 76.2 mW, of which 67.8 mW is in the macros (an estimate, since their views are typical only).
 Clock-pin slew is at most 35.7 ps at TT (60 allowed), and the router and the kit's DRC deck report no violation.
-Bench 12 runs pass, with 99.1% of lines and 97.7% of branches covered and 27 of 30 and 18 of 20 mutants caught; three of the remaining survivors are proved equivalent to the design (`runs/bench-mutants.rst`).
+Bench 12 runs pass, with 99.1% of lines and 97.7% of branches covered and 27 of 30 and 18 of 20 mutants caught; four of the five survivors are proved equivalent to the design (`runs/bench-mutants.rst`).
 The worst path of each timing class in both modes is tabulated in `runs/paths.rst` (run 4, with the limiting classes of run 6).
 
 ## Release 1.0
@@ -54,7 +54,7 @@ Known limits, none of which fails a check:
 - The shift ECO session still removes and reroutes every signal wire. Kept wires left 250 markers that three trials did not clear (`runs/closure.rst`, section Incremental ECO routing).
 - The SRAM macros have typical views only, so every figure through a macro, IR drop and power are estimates.
 - A timing model keeps one table an arc, so an output's early arrival is the late path's, and hold on the block's outputs must be timed flat at the top. The view check's input arcs are compared with figures from the same calculation that writes them.
-- Five mutants of the draw survive the bench: 2, 4 and 102 are proved equivalent to the design, 16 is caught by the formal check of the handshake, and 92 has no test (`runs/bench-mutants.rst`).
+- Five mutants of the draw survive the bench: 2, 4, 92 and 102 are proved equivalent to the design, and 16 is caught by the formal check of the handshake (`runs/bench-mutants.rst`).
 - The hand-off SDC is in ps and fF and carries no `set_units`.
 
 The hand-off views and the targets that build them:
@@ -102,7 +102,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model's self-checks, the proofs of the crossing reset handshake and of three equivalent mutants, `signoff run signoff/holtite_dpd.toml --only lock,design,bench,mutants,coverage`, the flow through global placement, the floorplan and scan check, and `signoff run --early` on the placed database.
+It runs the model's self-checks, the proofs of the crossing reset handshake and of four equivalent mutants, `signoff run signoff/holtite_dpd.toml --only lock,design,bench,mutants,coverage`, the flow through global placement, the floorplan and scan check, and `signoff run --early` on the placed database.
 Build results go to `build/`, which may be a link to a cache folder.
 
 `make signoff` builds the flow to the GDS (`make gds`: clock tree, global and detailed routing, the ECO stage, filler, stream) and the hand-off views (`make views`: abstract LEF, Liberty models and SPEF at SS, TT and FF, the SDC of each mode at SS, TT and FF, the netlist, the clock insertion and the achieved skew schedule, each read back), runs the full `signoff run`, which reads the views, then the project's own checks of what the sign-off command does not measure (`make own-checks`), since the clock check reads the extraction of that run, and last the table of worst paths by class (`make path-classes`).
