@@ -189,8 +189,8 @@ The enc end clears its write pointer on the edge on which it starts waiting and 
 ``tests/formal/mutate.py`` writes the mutated ``hd_sync`` and a copy of ``enc_fifo`` that uses it for ``u_sync_write`` alone.
 The miter in ``tests/formal/fifo_miter.sv`` takes the two synchronized resets as inputs, so it covers the release on a clock edge and the direct reset of scan mode alike.
 It is proved in two parts to stay within a minute.
-abc pdr on the five outputs alone in one run passed as well, but took 10 minutes, 8 of them on the 64-bit read word, and that run is not kept in a target.
 The first part proves ``enc_tready``, ``fifo_valid``, ``fifo_flush``, the 16 entry write enables and the one-hot read select equal, and the second takes those as given and proves the 16 entries, ``fifo_data`` and ``fifo_last`` equal.
+abc pdr on the five outputs alone in one run passed as well, but took 10 minutes, 8 of them on the 64-bit read word, and that run is not kept in a target.
 No 64-bit sum is involved, and the second part also passes on z3 (164 s against 27 s on yices).
 
 Both parts were seen to fail.
