@@ -1,9 +1,9 @@
-Clean runs at 8 threads and the release run
-===========================================
+Clean runs at 8 threads and the release runs
+============================================
 
 Run 4 was signed off on a layout built in a second working tree at 6 threads, while the Makefile's default was 4.
-Every stage now runs at 8 threads, fixed in the Makefile, and the two runs below were built by ``make signoff`` from fresh clones, each with ``build/`` linked to an empty cache folder.
-Both ran on a machine shared with other work, so their stage times are upper bounds.
+Every stage now runs at 8 threads, fixed in the Makefile, and the four runs below were built by ``make signoff`` from fresh clones, each with ``build/`` linked to an empty cache folder.
+They ran on a machine shared with other work, so their stage times are upper bounds.
 
 Run 5: run 4's flow from a clean clone
 --------------------------------------
@@ -141,3 +141,65 @@ On that layout ``signoff run --record`` gave ``SIGNOFF PASS holtite_dpd: 30 pass
 
 The func hold at FF is the least margin of the block, at an encoder input (``enc_tdata[56]`` to the FIFO entry), and the func setup at SS is set by the LMS product stage; ``paths.rst`` gives the worst path of each class.
 Not run on run 6: a second seed of the DRC windows and of the mutant draw.
+
+Runs 7 and 8: the release commits from fresh clones
+---------------------------------------------------
+
+Run 6 passed only once its own views had been committed, so neither release commit had yet been built and signed off from a fresh clone by ``make signoff`` alone.
+Run 7 is a fresh clone of commit cae275b, release 1.0 with its records.
+Run 8 is a fresh clone of commit 253d76a, release 1.1, which adds the early timing models, the units of the hand-off SDC, the fault that checks the early models and the proof of mutant 92, and changes no input of any layout stage.
+Both passed every check with nothing committed or changed after the clone:
+
+.. code-block:: text
+
+   run 7:  SIGNOFF PASS holtite_dpd: 31 passed; not applicable: frozen, antenna, levels   (faults 8 of 8)
+   run 8:  SIGNOFF PASS holtite_dpd: 31 passed; not applicable: frozen, antenna, levels   (faults 9 of 9)
+
+Every own check passed in both: scan shift through the 16 chains, the four-state simulation, the clock check at SS and FF, the cell mix and the worst paths by class, and in run 8 the view check with the early models (``closure.rst``, section Early timing model).
+The ``record`` check of both runs passed against ``signoff.csv`` as recorded from run 6, and every figure of run 8's report equals that file's to its last digit.
+The final netlists and DEF files of runs 6, 7 and 8 are identical byte for byte. Their streamed GDS files differ only in the date fields of the library and structure records (135 records), and KLayout's layout comparison finds the same cells, instances and shapes in all three.
+The six timing models that run 8 built equal the committed ones byte for byte.
+
+.. list-table:: Stage times of runs 7 and 8 (minutes, 8 threads)
+   :header-rows: 1
+
+   * - stage
+     - run 7
+     - run 8
+   * - synthesis, floorplan
+     - 1.1
+     - 0.9
+   * - placement and its shift-mode pass
+     - 7.1
+     - 6.6
+   * - clock tree, schedule and shift-mode pass
+     - 10.8
+     - 10.3
+   * - global route
+     - 4.8
+     - 4.3
+   * - detailed route
+     - 17.0
+     - 16.8
+   * - ECO, func and shift sessions
+     - 30.2
+     - 28.5
+   * - final reports and stream
+     - 2.6
+     - 2.5
+   * - views
+     - 14.2
+     - 14.3
+   * - sign-off run
+     - 14.8
+     - 14.3
+   * - own checks and worst paths by class
+     - 6.7
+     - 6.2
+   * - total
+     - 109.4
+     - 104.7
+
+Run 8 overlapped run 7's views, sign-off and own checks for about 40 minutes and the CI run below for 20, so the machine ran more than 8 threads at times.
+``.ci/run`` on a clean clone of commit 253d76a, with an empty home folder, passed in 13.6 minutes.
+The layout picture drawn from run 8's database equals run 6's byte for byte, so ``final.png`` stays as committed.

@@ -195,3 +195,25 @@ Clocks are ideal up to placement, so hold is not judged there. The rows from the
      - 65,004
      - 9,506
      - ``release.rst``
+   * - run 7: release 1.0 from a fresh clone
+     - cae275b
+     - GDS, sign-off PASS
+     - +19.2 func, +1,608 shift
+     - 0
+     - +4.8 func (FF), +11.0 shift (FF)
+     - 0
+     - 0 router markers, 0 from the deck
+     - 65,004
+     - 9,506
+     - ``release.rst``
+   * - run 8: release 1.1 from a fresh clone, early timing models
+     - 253d76a
+     - GDS, sign-off PASS
+     - +19.2 func, +1,608 shift
+     - 0
+     - +4.8 func (FF), +11.0 shift (FF)
+     - 0
+     - 0 router markers, 0 from the deck
+     - 65,004
+     - 9,506
+     - ``release.rst``

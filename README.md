@@ -5,9 +5,9 @@ It frames coded bits from the LDPC encoder into pi/2-BPSK, QPSK or 16-QAM chips,
 An adapter captures predistorter inputs and observation-receiver samples, aligns them on a unique word and trains the tables by LMS.
 The block is one flat level, `holtite_dpd`, in ASAP7 at 1.056 GHz (947 ps), with about 54,700 synthesized cells and 13 SRAM macros on a notched outline.
 
-![routed layout of run 6, cells coloured by unit](runs/final.png)
+![routed layout of run 8, cells coloured by unit](runs/final.png)
 
-The picture shows the routed design of run 6, the release run (`runs/release.rst`): lanes 0 to 3 in red, orange, yellow and green-yellow inside their placement regions, the resampler in green, the framer in cyan, the LMS in blue, the aligner in purple, the rest of the adapter in magenta and the encoder FIFO in grey, with the macros outlined.
+The picture shows the routed design of run 8, the release run (`runs/release.rst`), whose layout equals runs 6 and 7: lanes 0 to 3 in red, orange, yellow and green-yellow inside their placement regions, the resampler in green, the framer in cyan, the LMS in blue, the aligner in purple, the rest of the adapter in magenta and the encoder FIFO in grey, with the macros outlined.
 
 RTL freeze is declared at commit 9971537 (see the specification, section RTL freeze).
 From then on an RTL change needs a reason from a report, a review or a failing test, written in its commit.
@@ -15,7 +15,7 @@ The design is one level, so its flat timing is the sign-off timing itself.
 
 ## Targets
 
-Figures come from run 6 (`runs/release.rst`), a clean clone of commit daecd7b built by `make signoff` at the pinned 8 threads, judged by `signoff run` and the project's own checks.
+Figures come from run 8 (`runs/release.rst`), a fresh clone of commit 253d76a built by `make signoff` at the pinned 8 threads, judged by `signoff run` and the project's own checks. Runs 6 and 7 built the same layout and gave the same figures.
 
 | target (statement of work) | limit | measured | source |
 |---|---|---|---|
@@ -36,18 +36,19 @@ Figures come from run 6 (`runs/release.rst`), a clean clone of commit daecd7b bu
 Power on the workload is 76.2 mW, of which 67.8 mW is in the macros (an estimate, since their views are typical only).
 Clock-pin slew is at most 35.7 ps at TT (60 allowed), and the router and the kit's DRC deck report no violation.
 Bench 12 runs pass, with 99.1% of lines and 97.7% of branches covered and 27 of 30 and 18 of 20 mutants caught; four of the five survivors are proved equivalent to the design (`runs/bench-mutants.rst`).
-The worst path of each timing class in both modes is tabulated in `runs/paths.rst` (run 4, with the limiting classes of run 6).
+The worst path of each timing class in both modes is tabulated in `runs/paths.rst` (run 4, with the limiting classes of run 6, whose layout run 8 repeats).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the layout of run 6 (`runs/release.rst`), built by `make signoff` from a clean clone of commit daecd7b at 8 threads, with the views and records of commit d791537.
-The `make signoff` of that clone failed only `rebuilt`, because the committed views were still run 4's, so run 6's views were committed and the clone updated, which left every flow stage's input unchanged and rebuilt nothing.
-On that layout `signoff run --record` then gave SIGNOFF PASS with 30 checks passed, and `signoff run --release`, which allows nothing open, gave SIGNOFF PASS with 31 checks passed.
-A `make signoff` from a fresh clone of the release commit itself has not been completed yet.
-Every own check (scan shift, four-state simulation, clock check at SS and FF, cell mix) and the view check passed, and the sign-off run planted a fault for each of them, which each one caught.
+Release 1.1 is commit 253d76a and the layout of run 8 (`runs/release.rst`).
+A fresh clone of that commit, with `build/` linked to an empty folder, ran `make signoff` at 8 threads in 1 h 45 min, and that one command gave SIGNOFF PASS with 31 checks passed and every own check passed, with nothing committed or changed after the clone.
+The commits after it change only documents and run records, which no flow stage reads.
+Every own check (scan shift, four-state simulation, clock check at SS and FF, cell mix, worst paths by class) and the view check passed, and the sign-off run planted a fault for each of them, which each one caught.
 `signoff/pending` is empty.
 
-Closed in this release: every target of the table above, the timing models at SS, TT and FF (the late `dac_valid` arc was short by the derate and a doubly counted load, `runs/closure.rst`, section Timing model), the clock check on sign-off's own extraction, and the func ECO session, which now keeps the wires of the nets it leaves alone.
+The last commit of release 1.0 (cae275b, the layout of run 6) passed the same way from a fresh clone in run 7.
+Release 1.1 changes the hand-off views and the proofs, not the layout: the netlist and DEF of runs 6, 7 and 8 are identical byte for byte.
+It adds a second timing model of each corner with the early clock-to-output arrivals, which the top reads with `read_liberty -min`, so that hold at the top sees the block's outputs as early as they switch (read alone, the late model put the early arrival at `enc_tready` 202.3 ps later than the block's at SS in run 6's view check). The hand-off SDC now states its units, and mutant 92 is proved equivalent (`runs/bench-mutants.rst`).
 
 Known limits, none of which fails a check:
 
@@ -67,7 +68,7 @@ The hand-off views and the targets that build them:
 | parasitics | `build/flow/views/holtite_dpd_SS.spef`, `_TT.spef`, `_FF.spef` | `make views` |
 | constraints | `build/flow/views/holtite_dpd_func_SS.sdc` and the five other files of each mode and corner | `make views` |
 | clock insertion and achieved skew schedule | `build/flow/views/clock_insertion.txt`, `skew_schedule.txt` | `make views` |
-| integration notes | `doc/integration.rst`, tables generated by `doc/integration_tables.py` from run 6 | |
+| integration notes | `doc/integration.rst`, tables generated by `doc/integration_tables.py` from run 8 | |
 
 The committed abstract and models equal the ones that `make views` rebuilds, which sign-off checks (`rebuilt`).
 
