@@ -202,4 +202,12 @@ The six timing models that run 8 built equal the committed ones byte for byte.
 
 Run 8 overlapped run 7's views, sign-off and own checks for about 40 minutes and the CI run below for 20, so the machine ran more than 8 threads at times.
 ``.ci/run`` on a clean clone of commit 253d76a, with an empty home folder, passed in 13.6 minutes.
+Run 8's clone was then updated to commit 6dab354, which records these runs, and make recomputed the content stamps of every stage without a change.
+``signoff run --release`` on that clone, with its own output folder, gave (last lines of its log):
+
+.. code-block:: text
+
+   PASS  faults       9 of 9 items passed, 184 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS holtite_dpd: 31 passed; not applicable: frozen, antenna, levels
 The layout picture drawn from run 8's database equals run 6's byte for byte, so ``final.png`` stays as committed.

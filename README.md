@@ -43,6 +43,7 @@ The worst path of each timing class in both modes is tabulated in `runs/paths.rs
 Release 1.1 is commit 253d76a and the layout of run 8 (`runs/release.rst`).
 A fresh clone of that commit, with `build/` linked to an empty folder, ran `make signoff` at 8 threads in 1 h 45 min, and that one command gave SIGNOFF PASS with 31 checks passed and every own check passed, with nothing committed or changed after the clone.
 The commits after it change only documents and run records, which no flow stage reads.
+On the clone updated to commit 6dab354, whose content stamps of every stage stayed as they were, `signoff run --release`, which allows nothing open, gave SIGNOFF PASS with 31 checks passed.
 Every own check (scan shift, four-state simulation, clock check at SS and FF, cell mix, worst paths by class) and the view check passed, and the sign-off run planted a fault for each of them, which each one caught.
 `signoff/pending` is empty.
 
