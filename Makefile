@@ -24,7 +24,7 @@ ECO_INPUTS := flow/setup.tcl flow/eco.tcl flow/eco_shift.tcl flow/skew.tcl const
 FINAL_INPUTS := flow/setup.tcl flow/final.tcl flow/report.tcl flow/stream.py constraints/holtite_dpd.sdc constraints/func.sdc
 VIEWS_INPUTS := flow/setup.tcl flow/skew.tcl flow/views.tcl flow/views_sdc.tcl flow/views_schedule.tcl flow/views_lef.tcl flow/views_check.tcl scripts/clock_check.tcl constraints/holtite_dpd.sdc constraints/func.sdc constraints/shift.sdc constraints/skew_schedule.tsv
 
-.PHONY: own-checks formal ci model-test function synth floorplan place ci-place early check-floorplan picture final-picture cts global-route route eco final gds views signoff signoff-run clean-flow FORCE
+.PHONY: model-cross-check own-checks formal ci model-test function synth floorplan place ci-place early check-floorplan picture final-picture cts global-route route eco final gds views signoff signoff-run clean-flow FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -153,6 +153,21 @@ $(VIEWS)/views.done: $(BUILD)/views.hash $(BUILD)/final.odb
 	done
 	@touch $@
 
+# the timing models against the routed block timed whole, on the same plain port constraints, at each corner
+model-cross-check: $(VIEWS)/views.done scripts/model_cross_check.tcl
+	@mkdir -p $(VIEWS)/checks/cross_check
+	@failed=0; for corner in SS TT FF; do \
+	  rm -f $(VIEWS)/checks/cross_check/block_$$corner.txt; \
+	  for side in block model; do \
+	    log=$(VIEWS)/checks/cross_check/$${side}_$$corner.log; \
+	    XCHECK_CORNER=$$corner XCHECK_SIDE=$$side XCHECK_OUT=$(VIEWS)/checks/cross_check $(OPENROAD) scripts/model_cross_check.tcl > $$log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL|model_cross_check)' $$log; \
+	    if [ $$status -ne 0 ]; then \
+	      failed=1; grep -q '^model_cross_check' $$log || tail -20 $$log; break; \
+	    fi; \
+	  done; \
+	done; exit $$failed
+
 check-floorplan: $(BUILD)/place.odb
 	CHECK_DB=$(BUILD)/place.odb $(OPENROAD) scripts/check_floorplan.tcl
 
@@ -199,7 +214,7 @@ signoff: $(BUILD)/final.gds
 signoff-run:
 	signoff run signoff/$(TOP).toml -j $(NUM_THREADS) --out build/signoff/$(TOP)
 
-own-checks: scan-shift four-state clock-check cell-mix
+own-checks: scan-shift four-state clock-check cell-mix model-cross-check
 
 include scripts/checks_scan.mk
 include scripts/checks_clock.mk

@@ -336,6 +336,7 @@ The model therefore already carries the block's 5% derate, and the top must not 
 
 A Liberty arc holds one delay table, so the early arrivals at the outputs are written into a second library of each corner.
 The early model differs from the model only in its clock-to-output tables, each scaled to the block's derated arrival on the earliest path, and in its library name.
+It carries the same register checks, and OpenSTA takes the hold checks from the library read with ``-min``.
 The top reads both, for example at the fast corner:
 
 .. code-block:: tcl
@@ -368,6 +369,8 @@ Checks
      - Every port, bit by bit, is a pin of the abstract, and the counts agree.
    * - timing model
      - ``read_liberty`` reads each corner's model with ``-max`` and its early model with ``-min``, and every pin of the abstract is a pin of the model. Every arc of the four interfaces is timed on a wrapper with the block's loads: clock to output at ``dac_*``, ``enc_tready``, ``cfg_rdata`` and ``cfg_ack``, setup and hold at both edges of every ``obs_*``, ``enc_*`` and ``cfg_*`` data input, and setup at the four reset inputs. A late arc may undercut the block by 2% (of the arrival, or of the delays that a setup arc lumps) and must lie nearest the block's own corner. A hold arc may undercut the block's margin, and an early arc of the early model may exceed the block's early arrival, by 0.5 ps of rounding only.
+   * - timing model against the block
+     - ``make model-cross-check`` times the routed netlist with its SPEF and the functional constraints, with every port constraint replaced by a delay of 0 on its clock, the view check's output loads and no uncertainty, and then each corner's model pair on a wrapper with the same port constraints. The slacks from every data input (setup and hold) and at every output (late and early) are compared, with the tolerances above. It runs with the own checks of ``make signoff``, after the views.
    * - parasitics
      - ``read_spef`` reads each file back. ``report_parasitic_annotation`` may list only drivers whose net has no load, and no net may be annotated in part.
    * - constraints

@@ -246,6 +246,26 @@ The late models changed in their first line only.
 The hand-off SDC now carries ``set_units -time ps -capacitance fF -resistance kohm -voltage V -current mA``, and its read-back fails where OpenSTA warns that a unit differs from the libraries'; a copy stating ns failed so.
 
 
+The view check compares each model with figures that ``flow/views.tcl`` computes while it writes the model, so a wrong margin would pass it.
+``scripts/model_cross_check.tcl`` (``make model-cross-check``) therefore times the routed netlist whole, with its SPEF and the functional constraints, after replacing every port constraint by a delay of 0 on the port's clock, setting the view check's output loads and removing the uncertainty.
+It then times the model pair of the corner on the view check's wrapper with the same port constraints, and compares the slack from every data input (setup and hold) and at every output (late and early).
+The block side reads its SPEF a second time after the loads are set, because a port net reduced before ``set_load`` kept no load (``enc_tready`` arrived 16.6 ps early at SS until then).
+On run 8's views it took about 3 minutes at 4 threads:
+
+.. code-block:: text
+
+   PASS SS hold: 177 ports, 0 missing in the model, model slack minus block slack -0.0 to 0.0 ps, least room at enc_tdata[51]: model -125.9 ps, block -125.9, 0.5 allowed
+   PASS SS late: 115 ports, 0 missing in the model, model slack minus block slack 0.2 to 3.7 ps, least room at cfg_rdata[5]: model 9594.2 ps, block 9593.3, 8.1 allowed
+   PASS SS early: 115 ports, 0 missing in the model, model slack minus block slack -9.4 to -0.7 ps, least room at dac_q[4]: model 388.3 ps, block 388.9, 0.5 allowed
+   PASS FF late: 115 ports, 0 missing in the model, model slack minus block slack 0.2 to 5.4 ps, least room at enc_tready: model 3674.0 ps, block 3668.5, 6.6 allowed
+   PASS FF early: 115 ports, 0 missing in the model, model slack minus block slack -7.8 to -0.4 ps, least room at dac_q[9]: model 261.5 ps, block 261.9, 0.5 allowed
+
+Setup and hold from all 177 data inputs agree with the whole block to the rounding of the report at every corner.
+The late model reads 0.2 to 5.4 ps optimistic at the outputs, within the 2% that its lumped port net allows, and the early model 0.4 to 9.4 ps pessimistic.
+Two damaged copies of run 8's SS models failed it: the ``enc_tready`` delays cut by 10% (late, model 3490.8 ps of slack against 3430.5) and one hold value of ``enc_tdata[51]`` lowered by 2 ps in the early model (hold, -123.9 against -125.9).
+The same hold value lowered in the late model alone passed, since the hold checks come from the early model.
+
+
 Incremental ECO routing
 -----------------------
 

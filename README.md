@@ -55,7 +55,7 @@ Known limits, none of which fails a check:
 
 - The shift ECO session still removes and reroutes every signal wire. Kept wires left 250 markers that three trials did not clear (`runs/closure.rst`, section Incremental ECO routing).
 - The SRAM macros have typical views only, so every figure through a macro, IR drop and power are estimates.
-- The view check's input arcs are compared with figures from the same calculation that writes them.
+- `make model-cross-check`, which times the whole routed block against the timing models, joined the own checks after release 1.1. It passed on run 8's views at SS, TT and FF (`runs/closure.rst`, section Early timing model), and no `make signoff` from a fresh clone has run it yet.
 - Five mutants of the draw survive the bench: 2, 4, 92 and 102 are proved equivalent to the design, and 16 is caught by the formal check of the handshake (`runs/bench-mutants.rst`).
 
 The hand-off views and the targets that build them:
@@ -117,6 +117,7 @@ Every stage runs at 8 threads, fixed in the Makefile, so that a rebuild repeats 
 | `make cell-mix` | hold-buffer area against standard-cell area, and the share of SLVT cells |
 | `make check-floorplan` | starting utilization, keep-outs, pin sides, macro orientation and M4 track alignment, chains, routing layers |
 | `make views` | abstract against the technology and the netlist, every interface arc of the timing models against the block's own timing at its corner, SPEF and SDC read back |
+| `make model-cross-check` | the whole routed block against each corner's model pair on a wrapper, with the same plain port constraints: setup and hold slack from every data input, late and early slack at every output |
 | `make path-classes` | worst path of each timing class at SS (setup) and FF (hold) in both modes; fails when a class matches no path |
 
 Every step of `make signoff` runs even when one before it failed.
