@@ -250,7 +250,7 @@ The view check compares each model with figures that ``flow/views.tcl`` computes
 ``scripts/model_cross_check.tcl`` (``make model-cross-check``) therefore times the routed netlist whole, with its SPEF and the functional constraints, after replacing every port constraint by a delay of 0 on the port's clock, setting the view check's output loads and removing the uncertainty.
 It then times the model pair of the corner on the view check's wrapper with the same port constraints, and compares the slack from every data input (setup and hold) and at every output (late and early).
 The block side reads its SPEF a second time after the loads are set, because a port net reduced before ``set_load`` kept no load (``enc_tready`` arrived 16.6 ps early at SS until then).
-On run 8's views it took about 3 minutes at 4 threads:
+On run 8's views it took about 3 minutes:
 
 .. code-block:: text
 
