@@ -2,7 +2,7 @@ Clean runs at 8 threads and the release runs
 ============================================
 
 Run 4 was signed off on a layout built in a second working tree at 6 threads, while the Makefile's default was 4.
-Every stage now runs at 8 threads, fixed in the Makefile, and the four runs below were built by ``make signoff`` from fresh clones, each with ``build/`` linked to an empty cache folder.
+Every stage now runs at 8 threads, fixed in the Makefile, and the five runs below were built by ``make signoff`` from fresh clones, each with ``build/`` linked to an empty cache folder.
 They ran on a machine shared with other work, so their stage times are upper bounds.
 
 Run 5: run 4's flow from a clean clone
@@ -211,3 +211,19 @@ Run 8's clone was then updated to commit 6dab354, which records these runs, and 
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS holtite_dpd: 31 passed; not applicable: frozen, antenna, levels
 The layout picture drawn from run 8's database equals run 6's byte for byte, so ``final.png`` stays as committed.
+
+Run 9: the model cross-check in ``make signoff``
+------------------------------------------------
+
+Commit f3aea2e added ``make model-cross-check`` (``closure.rst``, section Early timing model) to the own checks, and run 9 is a fresh clone of commit 89ef544, built by ``make signoff`` in 1 h 52 min with nothing committed or changed after the clone:
+
+.. code-block:: text
+
+   SIGNOFF PASS holtite_dpd: 31 passed; not applicable: frozen, antenna, levels   (faults 9 of 9)
+   model_cross_check SS: PASS
+   model_cross_check TT: PASS
+   model_cross_check FF: PASS
+
+Every other own check, the view check and the worst paths by class passed as in run 8.
+The final netlist and DEF equal run 8's byte for byte, and the abstract and the six timing models that run 9 built equal the committed ones byte for byte.
+Its stage times, in minutes, were 0.9 for synthesis and floorplan, 6.9 for placement, 10.3 for the clock tree, 4.6 for global and 16.9 for detailed routing, 30.8 for the ECO sessions, 2.6 for the final stage, 14.6 for the views, 14.7 for the sign-off run and 10.0 for the own checks and worst paths, 112.2 in all, with the machine running nothing else of this project.

@@ -217,3 +217,14 @@ Clocks are ideal up to placement, so hold is not judged there. The rows from the
      - 65,004
      - 9,506
      - ``release.rst``
+   * - run 9: release 1.1 with the model cross-check, from a fresh clone
+     - 89ef544
+     - GDS, sign-off PASS
+     - +19.2 func, +1,608 shift
+     - 0
+     - +4.8 func (FF), +11.0 shift (FF)
+     - 0
+     - 0 router markers, 0 from the deck
+     - 65,004
+     - 9,506
+     - ``release.rst``

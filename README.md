@@ -15,7 +15,7 @@ The design is one level, so its flat timing is the sign-off timing itself.
 
 ## Targets
 
-Figures come from run 8 (`runs/release.rst`), a fresh clone of commit 253d76a built by `make signoff` at the pinned 8 threads, judged by `signoff run` and the project's own checks. Runs 6 and 7 built the same layout and gave the same figures.
+Figures come from run 8 (`runs/release.rst`), a fresh clone of commit 253d76a built by `make signoff` at the pinned 8 threads, judged by `signoff run` and the project's own checks. Runs 6, 7 and 9 built the same layout and gave the same figures.
 
 | target (statement of work) | limit | measured | source |
 |---|---|---|---|
@@ -40,22 +40,23 @@ The worst path of each timing class in both modes is tabulated in `runs/paths.rs
 
 ## Release 1.1
 
-Release 1.1 is commit 253d76a and the layout of run 8 (`runs/release.rst`).
-A fresh clone of that commit, with `build/` linked to an empty folder, ran `make signoff` at 8 threads in 1 h 45 min, and that one command gave SIGNOFF PASS with 31 checks passed and every own check passed, with nothing committed or changed after the clone.
-The commits after it change only documents and run records, which no flow stage reads.
-On the clone updated to commit 6dab354, whose content stamps of every stage stayed as they were, `signoff run --release`, which allows nothing open, gave SIGNOFF PASS with 31 checks passed.
-Every own check (scan shift, four-state simulation, clock check at SS and FF, cell mix, worst paths by class) and the view check passed, and the sign-off run planted a fault for each of them, which each one caught.
+Release 1.1 is the layout of runs 8 and 9 (`runs/release.rst`).
+Run 8 is a fresh clone of commit 253d76a, with `build/` linked to an empty folder, whose `make signoff` at 8 threads ran in 1 h 45 min and gave SIGNOFF PASS with 31 checks passed and every own check and the view check passed, with nothing committed or changed after the clone.
+The sign-off run planted a fault for each own check and for the view check, and each one caught its fault.
+The commits after it up to e484d4d change only documents and run records, which no flow stage reads, and on run 8's clone updated to commit 6dab354, with every stage's content stamp unchanged, `signoff run --release`, which allows nothing open, gave SIGNOFF PASS with 31 checks passed.
+Commit f3aea2e then added `make model-cross-check`, which times the whole routed block against the timing models, to the own checks.
+Run 9, a fresh clone of commit 89ef544, the last commit that changes a script, passed `make signoff` the same way in 1 h 52 min, the model cross-check at SS, TT and FF included, with the same netlist, DEF and views as run 8.
 `signoff/pending` is empty.
 
 The last commit of release 1.0 (cae275b, the layout of run 6) passed the same way from a fresh clone in run 7.
-Release 1.1 changes the hand-off views and the proofs, not the layout: the netlist and DEF of runs 6, 7 and 8 are identical byte for byte.
+Release 1.1 changes the hand-off views and the proofs, not the layout: the netlist and DEF of runs 6 to 9 are identical byte for byte.
 It adds a second timing model of each corner with the early clock-to-output arrivals, which the top reads with `read_liberty -min`, so that hold at the top sees the block's outputs as early as they switch (read alone, the late model put the early arrival at `enc_tready` 202.3 ps later than the block's at SS in run 6's view check). The hand-off SDC now states its units, and mutant 92 is proved equivalent (`runs/bench-mutants.rst`).
 
 Known limits, none of which fails a check:
 
 - The shift ECO session still removes and reroutes every signal wire. Kept wires left 250 markers that three trials did not clear (`runs/closure.rst`, section Incremental ECO routing).
 - The SRAM macros have typical views only, so every figure through a macro, IR drop and power are estimates.
-- `make model-cross-check`, which times the whole routed block against the timing models, joined the own checks after release 1.1. It passed on run 8's views at SS, TT and FF (`runs/closure.rst`, section Early timing model), and no `make signoff` from a fresh clone has run it yet.
+- The model cross-check has no planted fault in the sign-off configuration. It was seen to fail on two damaged models.
 - Five mutants of the draw survive the bench: 2, 4, 92 and 102 are proved equivalent to the design, and 16 is caught by the formal check of the handshake (`runs/bench-mutants.rst`).
 
 The hand-off views and the targets that build them:
@@ -122,6 +123,7 @@ Every stage runs at 8 threads, fixed in the Makefile, so that a rebuild repeats 
 
 Every step of `make signoff` runs even when one before it failed.
 The sign-off run plants the faults of `signoff/holtite_dpd.toml` in copies of the project and its build, and each own check and the view check must pass on the clean copy and fail on its damaged one.
+The model cross-check has no planted fault in `signoff/holtite_dpd.toml`; it was seen to fail on two damaged models (`runs/closure.rst`, section Early timing model).
 
 The constraints set no clock-path slew limit, so no own clock-slew check is needed; the sign-off command's clock check holds clock-pin slew at the typical corner.
 The flow repairs each mode with its own constraints in a session of its own (`flow/shift.tcl` after placement and after the clock tree, `flow/eco_shift.tcl` after routing), because this OpenROAD's multi-mode analysis gave port and clock arrivals that disagreed with single-mode analysis of the same database.
