@@ -29,7 +29,7 @@ Ports
      - 40 each
      - out
      - core
-     - DAC samples, lane k in bits 10k + 9 to 10k, 10-bit signed
+     - DAC samples, lane k in bits 10k + 9 to 10k, 10-bit two's complement, or offset binary with CTRL.DAC_FORMAT set
    * - ``dac_valid``
      - 1
      - out
@@ -176,7 +176,7 @@ Unlisted addresses read as zero and ignore writes.
      - CTRL
      - RW
      - 0x00000001
-     - [0] BYPASS, [2:1] MOD (0 pi/2-BPSK, 1 QPSK, 2 and 3 16-QAM), [3] PILOTS, [4] AUTO_COPY
+     - [0] BYPASS, [2:1] MOD (0 pi/2-BPSK, 1 QPSK, 2 and 3 16-QAM), [3] PILOTS, [4] AUTO_COPY, [5] DAC_FORMAT (0 two's complement, 1 offset binary; added in release 1.2, zero in release 1.1)
    * - 0x002
      - COMMAND
      - W
@@ -261,8 +261,10 @@ Requests that meet
      - refused; STATUS.COPY_REFUSED is set
    * - write to CTRL.BYPASS while a run is busy
      - the bit keeps its value; the other CTRL bits are written
-   * - CTRL written during a frame
+   * - CTRL.MOD, CTRL.PILOTS or CTRL.BYPASS written during a frame
      - takes effect at the next frame start
+   * - CTRL.DAC_FORMAT written, during a frame or between frames
+     - every bus value from core edge W + 1 on is in the new format, and the value after edge W is in the old one, where W is the core edge at which CTRL takes the write; counted from the ports, with E1 the first ``core_clk`` edge after the ``cfg_clk`` edge that samples ``cfg_req`` high, the values after E1 to E5 are in the old format, those from E7 on in the new one, and the value after E6 is in either; the eight samples of a cycle always switch together
    * - ABORT while no run is busy
      - no effect
    * - copy pending at the end of a frame, next frame waiting

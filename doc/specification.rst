@@ -221,8 +221,21 @@ with complex products, x(-1) = 0 at the start of a frame, and x(m-1) of lane 0 t
 * In bypass, G0 is 4096 + 0j and G1 is zero for the whole frame, whatever the lane macros hold.
 
 Each lane has its own G0 and G1 macro (``fakeram7_64x28``).
-Between frames ``dac_valid`` is low and ``dac_i`` and ``dac_q`` are zero.
+Between frames ``dac_valid`` is low and every sample on ``dac_i`` and ``dac_q`` is zero.
 During a frame ``dac_valid`` is high for exactly L consecutive cycles, carrying x(4n + l) predistorted in lane l of cycle n.
+
+DAC format
+~~~~~~~~~~
+
+The DAC samples are two's complement while CTRL.DAC_FORMAT is 0, its reset value.
+With CTRL.DAC_FORMAT at 1 they are offset binary: bit 9 of each of the eight samples is inverted in every cycle, inside and between frames, so a zero sample reads 0x200 (mid-scale).
+``dac_valid`` is the same in both formats.
+The field was added in release 1.2 by the ``dac_format`` ECO, and release 1.1 reads it as zero and sends two's complement only.
+
+Unlike the other CTRL fields, DAC_FORMAT is not sampled at a frame start.
+It acts on the bus in the core cycle after the write, on all eight samples at once, whether a frame is running or not.
+Between frames each lane's clock gate is normally closed, so a lane also opens its gate while bit 9 of its ``dac_i`` sample differs from DAC_FORMAT, which loads the new mid-scale value once.
+The interface document gives the cycle from the ports.
 
 Latency
 ~~~~~~~
@@ -348,7 +361,7 @@ Each crossing's port stays closed after release until both ends have left reset.
      - effect
    * - ``core_rst_n``
      - 40 ns (4 cycles of ``cfg_clk``, the slowest clock that shares a crossing with core)
-     - all core logic and every crossing's core end; the FIFO's pointer sets on both sides; the enc side drops the rest of a frame that was being received (words up to and including the one marked by ``enc_tlast``); the obs capture ends; the register port's handshake, both ends. Registers return to their reset values and CTRL.BYPASS is set. Macro contents are kept.
+     - all core logic and every crossing's core end; the FIFO's pointer sets on both sides; the enc side drops the rest of a frame that was being received (words up to and including the one marked by ``enc_tlast``); the obs capture ends; the register port's handshake, both ends. Registers return to their reset values and CTRL.BYPASS is set. Macro contents are kept. With CTRL.DAC_FORMAT set, the DAC bus reads 0x200 per sample after the first core edge of the reset and zero from the second.
    * - ``enc_rst_n``
      - 4 enc cycles
      - the FIFO, both pointer sets; a frame in progress is cut as for an underrun. ``enc_tready`` is low until both ends of the FIFO are out of reset.
