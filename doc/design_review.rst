@@ -105,3 +105,50 @@ The last column names the bench run (``+test=NAME``) or flow step that covers ea
      - high
      - A start is refused while CTRL.BYPASS is set, and BYPASS cannot change during a run.
      - ``refusals``
+
+ECO dac_format
+--------------
+
+The plan of the ``dac_format`` ECO (the RTL edit, its cells and their places, the scan stitch, the clock leaf of the new register and the timing of the new paths) was reviewed before its RTL was written, by a reviewer who had no part in it and had the statement of work, the specification and the plan.
+No fault of high severity was shown.
+The plan was fixed for each case below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The new enable term of lane 0 was to follow the lane's enable OR, in series with the reset input, which already carries the block's tightest functional path (54.4 ps of setup slack at SS). Only the new OR could then be sized.
+     - medium
+     - The term joins the OR's ``valid[10]`` input, so the reset path keeps its release cells.
+     - ECO record, timing before and after; ECO sign-off ``slack``
+   * - E2
+     - The specification and interface still said that CTRL written in a frame acts at the next frame start, that the bus is signed and zero between frames, and listed no CTRL[5].
+     - medium
+     - DAC_FORMAT is specified with its own row among the requests that meet, the DAC format section and the core reset row.
+     - ECO bench (see E4)
+   * - E3
+     - The first cycle in the new format was given from an internal write strobe, which no port shows.
+     - medium
+     - The interface gives it from the ports as well: old format after edges E1 to E5, new from E7, either after E6.
+     - ECO bench (see E4)
+   * - E4
+     - Neither the model nor the bench knew the new field, so every mutant of the new logic (the gate held closed, one bit 9 left signed) would survive.
+     - medium
+     - The model gains the format; the bench writes and reads the field, runs both formats against the model, and changes the format between frames, inside a frame and before a core reset.
+     - ECO sign-off ``bench``, ``mutants``, ``coverage``
+   * - E5
+     - The plan counted 49 changed nets where its list gives 48, and left out the nets of repair buffers.
+     - low
+     - The ECO script counts changed nets from the pin lists before and after, and the goals allow for repair.
+     - ECO sign-off ``frozen`` and ``goals``
+   * - E6
+     - The new register is named with the ECO's prefix, while synthesis of the patched RTL names it after its output (``dac_format``), so a match by name fails.
+     - low
+     - Equivalence is judged by the sign-off's own register matching; the result is recorded.
+     - ECO sign-off ``equiv``

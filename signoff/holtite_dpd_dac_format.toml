@@ -159,3 +159,73 @@ scheme = "qualified"
 from = ["u_adapter.observation.done_error"]
 reason = "gap error, written with the done toggle and held until the next one, and taken on the core side after the synchronized done"
 
+# hand-off views of the ECO'd layout from make eco-views, committed beside release 1.1's
+[[rebuilt]]
+committed = "views/dac_format/holtite_dpd.lef"
+built = "build/eco/dac_format/flow/views/holtite_dpd.lef"
+
+[[rebuilt]]
+committed = "views/dac_format/holtite_dpd_*.lib"
+built = "build/eco/dac_format/flow/views/holtite_dpd_*.lib"
+
+# Each own check that runs on the ECO'd layout gets a damaged copy of its input. Checks called through make have the
+# ECO's outputs marked old (make -o), so that no stamp rebuilds a layout first.
+[[fault]]
+name = "eco_format_unstitched"
+build = "openroad -no_init -exit -threads 1 tests/faults/eco_format_unstitched.tcl"
+command = "MAKEFLAGS= make -o build/eco/dac_format/flow/final.odb BUILD=build/flow NUM_THREADS=1 SCAN_DB=build/eco/dac_format/flow/final.odb CHECKS_DIR=build/eco/dac_format/flow/checks scan-shift"
+says = "SAYS_SCAN"
+needs = ["build/eco/dac_format/flow/final.odb", "build/eco/dac_format/flow/scan_chains.txt"]
+
+[[fault]]
+name = "eco_format_without_reset"
+build = "openroad -no_init -exit -threads 1 tests/faults/eco_format_without_reset.tcl"
+command = "python3 -B scripts/four_state.py --db build/eco/dac_format/flow/final.odb --work build/eco/dac_format/flow/checks/four_state"
+says = "SAYS_FOUR"
+needs = ["build/eco/dac_format/flow/final.odb"]
+
+[[fault]]
+name = "eco_lms_offset_moved"
+patch = "tests/faults/lms_offset_moved.patch"
+command = "export NUM_THREADS=1 CLOCK_DB=build/eco/dac_format/flow/final.odb; CLOCK_CORNER=SS CLOCK_SPEF=build/eco/dac_format/flow/views/holtite_dpd_SS.spef openroad -no_init -exit -threads 1 scripts/clock_check.tcl && CLOCK_CORNER=FF CLOCK_SPEF=build/eco/dac_format/flow/views/holtite_dpd_FF.spef openroad -no_init -exit -threads 1 scripts/clock_check.tcl"
+says = "FAIL offset lms_loop"
+needs = ["build/eco/dac_format/flow/final.odb", "build/eco/dac_format/flow/views/holtite_dpd_SS.spef", "build/eco/dac_format/flow/views/holtite_dpd_FF.spef"]
+
+[[fault]]
+name = "eco_extra_hold_buffers"
+build = "FAULT_DB=build/eco/dac_format/flow/final.odb openroad -no_init -exit -threads 1 tests/faults/extra_hold_buffers.tcl"
+command = "MAKEFLAGS= make -o build/eco/dac_format/flow/final.odb BUILD=build/flow NUM_THREADS=1 CELL_DB=build/eco/dac_format/flow/final.odb CHECKS_DIR=build/eco/dac_format/flow/checks cell-mix"
+says = "FAIL hold buffers"
+needs = ["build/eco/dac_format/flow/final.odb"]
+
+[[fault]]
+name = "eco_slvt_everywhere"
+build = "FAULT_DB=build/eco/dac_format/flow/final.odb openroad -no_init -exit -threads 1 tests/faults/slvt_swap.tcl"
+command = "MAKEFLAGS= make -o build/eco/dac_format/flow/final.odb BUILD=build/flow NUM_THREADS=1 CELL_DB=build/eco/dac_format/flow/final.odb CHECKS_DIR=build/eco/dac_format/flow/checks cell-mix"
+says = "FAIL SLVT"
+needs = ["build/eco/dac_format/flow/final.odb"]
+
+[[fault]]
+name = "eco_optimistic_model_arc"
+build = "FAULT_VIEWS=build/eco/dac_format/flow/views python3 -B tests/faults/optimistic_arc.py"
+command = "BUILD=build/eco/dac_format/flow TOP=holtite_dpd NUM_THREADS=1 openroad -no_init -exit -threads 1 flow/views_check.tcl"
+says = "FAIL liberty SS: enc clock to output"
+needs = ["build/eco/dac_format/flow/views/holtite_dpd.lef", "build/eco/dac_format/flow/views/holtite_dpd.v", "build/eco/dac_format/flow/views/holtite_dpd_SS.lib",
+         "build/eco/dac_format/flow/views/holtite_dpd_TT.lib", "build/eco/dac_format/flow/views/holtite_dpd_FF.lib", "build/eco/dac_format/flow/views/holtite_dpd_SS_early.lib",
+         "build/eco/dac_format/flow/views/holtite_dpd_TT_early.lib", "build/eco/dac_format/flow/views/holtite_dpd_FF_early.lib",
+         "build/eco/dac_format/flow/views/checks/block_arcs_SS.txt", "build/eco/dac_format/flow/views/checks/block_arcs_TT.txt",
+         "build/eco/dac_format/flow/views/checks/block_arcs_FF.txt"]
+
+# The cross-check reads the whole routed block and the damaged model at each corner.
+[[fault]]
+name = "eco_model_cross_check"
+build = "FAULT_VIEWS=build/eco/dac_format/flow/views python3 -B tests/faults/optimistic_arc.py"
+command = "MAKEFLAGS= make BUILD=build/eco/dac_format/flow VIEWS=build/eco/dac_format/flow/views -o build/eco/dac_format/flow/views/views.done NUM_THREADS=1 model-cross-check"
+says = "SAYS_CROSS"
+needs = ["build/eco/dac_format/flow/final.odb", "build/eco/dac_format/flow/views/views.done", "build/eco/dac_format/flow/views/holtite_dpd.lef", "build/eco/dac_format/flow/views/holtite_dpd_SS.lib",
+         "build/eco/dac_format/flow/views/holtite_dpd_SS_early.lib", "build/eco/dac_format/flow/views/holtite_dpd_SS.spef",
+         "build/eco/dac_format/flow/views/holtite_dpd_TT.lib", "build/eco/dac_format/flow/views/holtite_dpd_TT_early.lib", "build/eco/dac_format/flow/views/holtite_dpd_TT.spef",
+         "build/eco/dac_format/flow/views/holtite_dpd_FF.lib", "build/eco/dac_format/flow/views/holtite_dpd_FF_early.lib", "build/eco/dac_format/flow/views/holtite_dpd_FF.spef",
+         "build/eco/dac_format/flow/views/model/func.sdc", "build/eco/dac_format/flow/views/model/holtite_dpd.sdc",
+         "build/eco/dac_format/flow/views/checks/block_arcs_SS.txt", "build/eco/dac_format/flow/views/checks/block_arcs_TT.txt",
+         "build/eco/dac_format/flow/views/checks/block_arcs_FF.txt", "build/eco/dac_format/flow/views/checks/arc_top.v"]

@@ -8,10 +8,10 @@ ECO_CONFIG := signoff/$(TOP)_$(ECO_NAME).toml
 ECO_SIGNOFF := build/signoff/$(TOP)_$(ECO_NAME)
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
 ECO_COPIED := design.json $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/macros/*.sv model/*.py)) $(sort $(shell find tests/cases -type f))
-ECO_SCRIPTS := eco/$(ECO_NAME)/eco_common.tcl eco/$(ECO_NAME)/eco_func.tcl eco/$(ECO_NAME)/eco_shift.tcl
+ECO_SCRIPTS := eco/$(ECO_NAME)/eco_common.tcl eco/$(ECO_NAME)/eco_func.tcl eco/$(ECO_NAME)/eco_repair.tcl
 ECO_FINAL_INPUTS := flow/setup.tcl flow/final.tcl flow/report.tcl flow/stream.py constraints/holtite_dpd.sdc constraints/func.sdc
 
-.PHONY: eco-copy eco-synth eco eco-final eco-views eco-signoff eco-signoff-run eco-own-checks eco-model-cross-check
+.PHONY: eco-function eco-copy eco-synth eco eco-final eco-views eco-signoff eco-signoff-run eco-own-checks eco-model-cross-check
 
 eco-copy: $(ECO_SRC)/design.json
 eco-synth: $(ECO_FLOW)/synth.v
@@ -45,14 +45,16 @@ $(ECO_FLOW)/synth.v: $(ECO_FLOW)/synth.hash $(ECO_SRC)/design.json
 	BUILD=$(ECO_FLOW) RTL_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')" \
 	  yosys -q -c flow/synth.tcl -l $(ECO_FLOW)/synth.log > /dev/null
 
-# the edit and the func repair, then shift repair, each routed incrementally
+# the edit, routed incrementally; then repair on the extracted wires in each mode, routed again only where it adds cells
 $(ECO_FLOW)/eco.odb: $(ECO_FLOW)/eco.hash $(BUILD)/final.odb
 	@mkdir -p $(ECO_FLOW)
 	BUILD=$(ECO_FLOW) RELEASE_BUILD=$(BUILD) $(OPENROAD) eco/$(ECO_NAME)/eco_func.tcl > $(ECO_FLOW)/eco_func.log 2>&1 \
 	  || (tail -20 $(ECO_FLOW)/eco_func.log; rm -f $@; exit 1)
-	BUILD=$(ECO_FLOW) RELEASE_BUILD=$(BUILD) $(OPENROAD) eco/$(ECO_NAME)/eco_shift.tcl > $(ECO_FLOW)/eco_shift.log 2>&1 \
-	  || (tail -20 $(ECO_FLOW)/eco_shift.log; rm -f $@; exit 1)
-	@grep -hE '^eco(_func|_shift)?: ' $(ECO_FLOW)/eco_func.log $(ECO_FLOW)/eco_shift.log
+	BUILD=$(ECO_FLOW) ECO_MODE=func ECO_INPUT=eco_func ECO_OUTPUT=eco_func_repair $(OPENROAD) eco/$(ECO_NAME)/eco_repair.tcl \
+	  > $(ECO_FLOW)/eco_func_repair.log 2>&1 || (tail -20 $(ECO_FLOW)/eco_func_repair.log; rm -f $@; exit 1)
+	BUILD=$(ECO_FLOW) ECO_MODE=shift ECO_INPUT=eco_func_repair ECO_OUTPUT=eco $(OPENROAD) eco/$(ECO_NAME)/eco_repair.tcl \
+	  > $(ECO_FLOW)/eco_shift_repair.log 2>&1 || (tail -20 $(ECO_FLOW)/eco_shift_repair.log; rm -f $@; exit 1)
+	@grep -hE '^eco(_func|_shift)?: ' $(ECO_FLOW)/eco_func.log $(ECO_FLOW)/eco_func_repair.log $(ECO_FLOW)/eco_shift_repair.log
 
 $(ECO_FLOW)/final.odb: $(ECO_FLOW)/final.hash $(ECO_FLOW)/eco.odb
 	BUILD=$(ECO_FLOW) $(OPENROAD) flow/final.tcl > $(ECO_FLOW)/final.log 2>&1 || (tail -20 $(ECO_FLOW)/final.log; exit 1)
@@ -82,3 +84,8 @@ eco-own-checks:
 	$(MAKE) -o $(ECO_FLOW)/final.odb CELL_DB=$(ECO_FLOW)/final.odb CHECKS_DIR=$(ECO_FLOW)/checks cell-mix || status=1; \
 	$(MAKE) BUILD=$(ECO_FLOW) VIEWS=$(ECO_FLOW)/views -o $(ECO_FLOW)/views/views.done model-cross-check || status=1; \
 	exit $$status
+
+# continuous integration on the patched copy: the model's tests, then the ECO's design and bench checks
+eco-function: $(ECO_SRC)/design.json
+	python3 -m pytest -q $(ECO_SRC)/model
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j 8 --out $(ECO_SIGNOFF).function

@@ -21,15 +21,6 @@ proc driver_inst {net pattern} {
   return [$driver getInst]
 }
 
-proc loads_of {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    lappend loads [list [$iterm getInst] [[$iterm getMTerm] getName]]
-  }
-  return $loads
-}
-
 # registers within a few gate levels behind a net
 proc fanin_registers {net depth} {
   set found {}
@@ -97,18 +88,28 @@ proc new_cells {} {
   return $cells
 }
 
-# nets whose pins differ from the start, or that are new
+# nets that are new, whose pins differ from the start, or that reach a cell that was moved or resized
 proc touched_nets {} {
-  global start_connections
+  global start_connections start_placement
   set touched {}
-  foreach net [[ord::get_db_block] getNets] {
-    set name [$net getName]
-    if {[$net getSigType] in {POWER GROUND}} continue
-    if {![dict exists $start_connections $name] || [dict get $start_connections $name] ne [pins_of $net]} {
-      lappend touched $net
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_placement $name] || [dict get $start_placement $name] eq [placement_of $inst]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} { dict set touched [[$iterm getNet] getName] [$iterm getNet] }
     }
   }
-  return $touched
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {![dict exists $start_connections $name] || [dict get $start_connections $name] ne [pins_of $net]} {
+      dict set touched $name $net
+    }
+  }
+  set nets {}
+  foreach net [dict values $touched] {
+    if {[$net getSigType] ni {POWER GROUND}} { lappend nets $net }
+  }
+  return $nets
 }
 
 proc is_filler {inst} {
@@ -183,33 +184,37 @@ proc place_near {inst target} {
   if {[$box xMin] != $x || [$box yMin] != $y} { error "eco: [$inst getName] landed at [$box xMin] [$box yMin], not $x $y" }
 }
 
-# Repair may touch only new cells and the nets that the edit created or changed.
-proc hold_start_design {} {
+# cells that repair added take the prefix and a filler site at the place that repair chose; ECO cells that repair
+# resized take a new site, and the one they leave is filled again
+proc eco_masters {} {
   global prefix
-  set_dont_touch [get_cells *]
-  unset_dont_touch [get_cells $prefix*]
-  set_dont_touch [get_nets *]
-  foreach net [touched_nets] { unset_dont_touch [get_nets [$net getName]] }
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $prefix* [$inst getName]]} { dict set masters [$inst getName] [[$inst getMaster] getName] }
+  }
+  return $masters
 }
 
-proc release_start_design {} {
-  unset_dont_touch [get_cells *]
-  unset_dont_touch [get_nets *]
-}
-
-# cells that repair added take the prefix and a filler site at the place that repair chose
-proc place_repair_cells {} {
+proc place_repair_cells {tag masters} {
   global prefix
+  set moved 0
+  dict for {name master} $masters {
+    set inst [find_inst $name]
+    if {[[$inst getMaster] getName] eq $master} continue
+    puts "eco: $name resized from $master to [[$inst getMaster] getName]"
+    place_near $inst [inst_center $inst]
+    incr moved
+  }
   set count 0
   foreach inst [new_cells] {
     if {[string match $prefix* [$inst getName]]} continue
-    set name ${prefix}repair_$count
+    set name ${prefix}${tag}_repair_$count
     incr count
     puts "eco: repair cell [$inst getName] ([[$inst getMaster] getName]) named $name"
     $inst rename $name
     place_near $inst [inst_center $inst]
   }
-  return $count
+  return [expr {$count + $moved}]
 }
 
 # Only nets with changed pins lose their wires. The router stops when a pin of a kept net has no access point in

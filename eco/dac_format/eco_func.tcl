@@ -172,15 +172,7 @@ write_chains $chains $chain $position [$format getName] $build/scan_chains.txt
 puts "eco_func: [$format getName] in chain $chain after $previous"
 puts "eco_func: [llength [new_cells]] cells added by the edit"
 
-# Only the new paths are repaired: every start cell and every start net that the edit left alone are held.
-hold_start_design
-repair_design
-repair_timing -setup -skip_pin_swap -skip_gate_cloning
-repair_timing -hold -hold_margin 5
-release_start_design
-place_repair_cells
-puts "eco_func: func setup at SS after repair [worst_slack_at max SS] ps"
-foreach corner [flow_corners] { puts "eco_func: func hold at $corner after repair [worst_slack_at min $corner] ps" }
+# Repair waits for the extracted wires of the next session: unrouted, the new nets carry no parasitics here.
 check_placement -verbose
 
 global_route -end_incremental -congestion_report_file $reports/congestion_eco_func.rpt

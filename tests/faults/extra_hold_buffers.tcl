@@ -1,6 +1,6 @@
 # deliberate test bug: a buffer in front of the D pin of every scan flop in a copy of the final database, as hold
 # repair leaves after a hold margin far too large
-set database build/flow/final.odb
+set database [expr {[info exists ::env(FAULT_DB)] ? $::env(FAULT_DB) : "build/flow/final.odb"}]
 read_db $database
 set block [ord::get_db_block]
 set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]

@@ -5,7 +5,7 @@ import os
 import re
 import sys
 
-MODEL = "build/flow/views/holtite_dpd_FF_early.lib"
+MODEL = os.path.join(os.environ.get("FAULT_VIEWS", "build/flow/views"), "holtite_dpd_FF_early.lib")
 
 with open(MODEL) as handle:
     text = handle.read()

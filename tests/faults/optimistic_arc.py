@@ -5,7 +5,7 @@ import os
 import re
 import sys
 
-MODEL = "build/flow/views/holtite_dpd_SS.lib"
+MODEL = os.path.join(os.environ.get("FAULT_VIEWS", "build/flow/views"), "holtite_dpd_SS.lib")
 
 with open(MODEL) as handle:
     text = handle.read()

@@ -1,6 +1,6 @@
 # deliberate test bug: every LVT cell swapped for its SLVT twin in a copy of the final database, as timing repair
 # does when the SLVT cells are left free to use
-set database build/flow/final.odb
+set database [expr {[info exists ::env(FAULT_DB)] ? $::env(FAULT_DB) : "build/flow/final.odb"}]
 read_db $database
 set block [ord::get_db_block]
 set db [ord::get_db]
