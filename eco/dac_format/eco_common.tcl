@@ -43,9 +43,10 @@ proc new_inst {master name} {
   return [odb::dbInst_create [ord::get_db_block] $cell $prefix$name]
 }
 
+# nets take a suffix, since a Verilog netlist cannot give a net and an instance one name
 proc new_net {name} {
   global prefix
-  return [odb::dbNet_create [ord::get_db_block] $prefix$name]
+  return [odb::dbNet_create [ord::get_db_block] $prefix${name}_net]
 }
 
 proc connect {inst pin net} {
