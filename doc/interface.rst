@@ -263,6 +263,8 @@ Requests that meet
      - the bit keeps its value; the other CTRL bits are written
    * - CTRL.MOD, CTRL.PILOTS or CTRL.BYPASS written during a frame
      - takes effect at the next frame start
+   * - CTRL.AUTO_COPY written while a run is busy
+     - the value in CTRL when the run's result is given decides whether a copy is requested
    * - CTRL.DAC_FORMAT written, during a frame or between frames
      - every bus value from core edge W + 1 on is in the new format, and the value after edge W is in the old one, where W is the core edge at which CTRL takes the write; counted from the ports, with E1 the first ``core_clk`` edge after the ``cfg_clk`` edge that samples ``cfg_req`` high, the values after E1 to E5 are in the old format, those from E7 on in the new one, and the value after E6 is in either; the eight samples of a cycle always switch together
    * - ABORT while no run is busy

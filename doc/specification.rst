@@ -221,7 +221,7 @@ with complex products, x(-1) = 0 at the start of a frame, and x(m-1) of lane 0 t
 * In bypass, G0 is 4096 + 0j and G1 is zero for the whole frame, whatever the lane macros hold.
 
 Each lane has its own G0 and G1 macro (``fakeram7_64x28``).
-Between frames ``dac_valid`` is low and every sample on ``dac_i`` and ``dac_q`` is zero.
+Between frames ``dac_valid`` is low and every sample on ``dac_i`` and ``dac_q`` is zero (code 0 in two's complement, 0x200 in offset binary).
 During a frame ``dac_valid`` is high for exactly L consecutive cycles, carrying x(4n + l) predistorted in lane l of cycle n.
 
 DAC format
