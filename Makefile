@@ -212,9 +212,10 @@ ci-place: place check-floorplan early
 
 # The views come before the sign-off run, which compares the committed views with the built ones and plants faults in
 # copies of them, and the own checks after it, since the clock check reads its extraction. The goals run in this
-# order, each one after any failure before it.
+# order, each one after any failure before it, and the dac_format ECO on release 1.1's layout follows with its own
+# sign-off and checks.
 signoff: $(BUILD)/final.gds
-	$(MAKE) -j1 -k views signoff-run own-checks path-classes
+	$(MAKE) -j1 -k views signoff-run own-checks path-classes eco-signoff
 
 signoff-run:
 	signoff run signoff/$(TOP).toml -j $(NUM_THREADS) --out build/signoff/$(TOP)
@@ -227,4 +228,7 @@ include scripts/checks_clock.mk
 clean-flow:
 	rm -rf $(BUILD)
 
+# A check called on the ECO's build folder as BUILD leaves the ECO's rules out, since they name the same files.
+ifneq ($(BUILD),build/eco/dac_format/flow)
 include eco/dac_format/eco.mk
+endif

@@ -131,12 +131,12 @@ The plan was fixed for each case below.
      - The specification and interface still said that CTRL written in a frame acts at the next frame start, that the bus is signed and zero between frames, and listed no CTRL[5].
      - medium
      - DAC_FORMAT is specified with its own row among the requests that meet, the DAC format section and the core reset row.
-     - ECO bench (see E4)
+     - ECO bench ``regmap``, ``bypass``, ``reset_core``
    * - E3
      - The first cycle in the new format was given from an internal write strobe, which no port shows.
      - medium
      - The interface gives it from the ports as well: old format after edges E1 to E5, new from E7, either after E6.
-     - ECO bench (see E4)
+     - ECO bench ``regmap``, ``bypass``
    * - E4
      - Neither the model nor the bench knew the new field, so every mutant of the new logic (the gate held closed, one bit 9 left signed) would survive.
      - medium

@@ -230,6 +230,7 @@ proc route_touched_nets {drc_report} {
   }
   puts "eco: [llength [touched_nets]] nets touched, $destroyed routed wires removed"
   set block [ord::get_db_block]
+  set held [hold_rule_wires]
   set attempts 0
   while 1 {
     utl::teeStringBegin
@@ -248,8 +249,42 @@ proc route_touched_nets {drc_report} {
       }
       if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
       puts "eco: [$net getName] rerouted, since $pin has no access point"
+      dict unset held [$net getName]
     }
   }
+  restore_rule_wires $held
+}
+
+# The router writes back the kept wires of nets with a non-default rule (the clock trunks) without their taper
+# marks and with more entries, which counts them as rerouted although no shape moved. Their wires are copied before
+# routing and put back after it wherever the router left their shape count as it was.
+proc hold_rule_wires {} {
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
+    set copy [odb::dbWire_create [ord::get_db_block]]
+    $copy append [$net getWire]
+    dict set held [$net getName] $copy
+  }
+  return $held
+}
+
+proc restore_rule_wires {held} {
+  set restored 0
+  set kept {}
+  dict for {name copy} $held {
+    set net [[ord::get_db_block] findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL" && [$wire count] == [$copy count]} {
+      odb::dbWire_destroy $wire
+      [odb::dbWire_create $net] append $copy
+      incr restored
+    } else {
+      lappend kept $name
+    }
+    odb::dbWire_destroy $copy
+  }
+  puts "eco: $restored wires of non-default-rule nets put back as they were, [llength $kept] left as routed: $kept"
 }
 
 # the release's decap and filler list, in the gaps that new cells left
