@@ -1,0 +1,166 @@
+ECO dac_format
+==============
+
+The ``dac_format`` ECO adds CTRL[5] DAC_FORMAT, an offset-binary DAC format, to the routed layout of release 1.1.
+The frozen RTL, constraints and flow scripts are unchanged, so ``make`` still rebuilds release 1.1's ``final.odb``.
+The change is a set of patches in ``eco/dac_format/`` (RTL, model, bench and vectors), which ``make eco-copy`` applies to a copy under ``build/eco/dac_format/src/``, and three OpenROAD sessions that edit release 1.1's routed database by query.
+The patched RTL is synthesized with the release's own synthesis script, and that netlist is what equivalence compares the ECO'd netlist with.
+The plan was reviewed before its RTL was written (``doc/design_review.rst``, section ECO dac_format).
+
+All figures below come from ECO run C, on commit 9d7cd71, built on run 8's release database (identical to release 1.1's) in ``build/``, at 8 threads.
+
+The edit
+--------
+
+The release netlist holds each CTRL bit as a scan flop with ``D = OA211(Q, write enable, NAND2(data, write enable), not reset)``.
+``eco_func.tcl`` finds the pieces from register names (``cfg_pilots``, ``request_data[5]``, ``bus_rdata[5]``, each lane's ``dac_i[9]``, ``dac_q[9]``, ``valid[10]`` and clock gate) and the cells that drive them, checks their form, and builds the new logic beside them.
+Every new cell is named ``eco_fmt_*``.
+
+.. list-table:: Cells of the edit
+   :header-rows: 1
+
+   * - place
+     - cells
+     - function
+   * - register port (about 49, 41 um)
+     - SDFHx1, INVx1, NAND2x1, OA211x2
+     - the DAC_FORMAT register in the release's form of a CTRL bit, on the write enable and reset term of the other CTRL bits
+   * - read path (about 45, 6 um)
+     - AND4x1, OR2x2
+     - the CTRL address decode and DAC_FORMAT, ORed into the value input of ``bus_rdata[5]``'s AND-OR
+   * - each lane, beside its DAC registers
+     - 2 XNOR2x1
+     - bit 9 of ``dac_i`` and ``dac_q`` through an XNOR with the inverted format
+   * - each lane
+     - XOR2x1, OR2x2
+     - ``dac_i[9]`` against the format, ORed into the ``valid[10]`` input of the clock gate's enable OR (review case E1)
+
+That is 22 cells, and the edit changes the pins of 48 nets.
+Each cell takes the nearest run of abutting filler and decap cells at least as wide as itself, an exact fit preferred, and only those fillers are removed (31 in the edit session); what a cell leaves of a run is filled again with fillers named ``eco_fmt_fill_*``.
+No start cell moves.
+
+The register is clocked from ``clknet_leaf_19_core_clock_regs``, the leaf net of the other CTRL bits, and takes their scan enable.
+It is stitched into scan chain 4 after ``u_adapter.registers/auto_copy``, the nearest core flop, so chain 4 grows from 621 to 622 flops and its inversion count changes from 1 to 0.
+The ECO writes ``scan_chains.txt`` beside its database, and ``make scan-shift`` on the ECO'd layout traces and flushes all 16 chains against it.
+
+Repair and routing
+------------------
+
+The new nets carry no parasitics until they are routed, so repair waits for them.
+The edit session routes incrementally (``global_route -start_incremental`` before the edit, only the 48 changed nets lose their wires, detailed routing with the DRT-1231 restart of the release's ECO stage).
+Then ``eco_repair.tcl`` runs once a mode on the extracted wires, with its own constraints.
+Every start cell and every start net that the edit did not change is held by ``set_dont_touch``, so repair can touch only the new paths, and it routes again only where it changed something.
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 1 slew violations.
+   [INFO RSZ-0039] Resized 1 instances.
+   [INFO RSZ-0038] Inserted 3 buffers in 1 nets.
+   [INFO RSZ-0098] No setup violations found
+   [INFO RSZ-0033] No hold violations found.
+   eco: eco_fmt_format resized from SDFHx1_ASAP7_75t_L to SDFHx2_ASAP7_75t_L
+   eco_shift: no repair needed, the routing of build/eco/dac_format/flow/eco_func_repair.odb stands
+
+In func mode the inverted format net, which reaches all four lanes, got three buffers (``eco_fmt_func_repair_0`` to ``_2``) and a stronger register.
+Shift mode needed nothing: hold of the new scan connections is met at both corners.
+
+.. list-table:: Stage times of run C (minutes, 8 threads)
+   :header-rows: 1
+
+   * - stage
+     - time
+   * - edit and incremental route (``eco_func.tcl``)
+     - 10.7
+   * - func repair and incremental route
+     - 11.1
+   * - shift repair (nothing to route)
+     - 1.7
+   * - final database, extraction and stream
+     - 1.6
+
+The router's clock trunks
+-------------------------
+
+ECO run B, on commit e727a6f, passed sign-off's logic, timing and layout groups, but its frozen check counted 109 rerouted nets against the goal of 80.
+Its DEF showed why: besides the changed nets, all 54 nets with the trunks' non-default rule had been written back by the detailed router without their taper marks and with more wire entries, although no shape moved.
+
+.. code-block:: text
+
+   -      NEW M2 TAPER ( 23571 3357 ) ( 23625 * )
+   +      NEW M2 ( 23571 3357 ) ( 23625 * )
+
+A probe that removed the wires of one signal net from release 1.1's database and ran the router alone gave the same rewrite (1,391 taper marks in the DEF before, 500 after), and the frozen check counted 46 rerouted nets for that one net.
+So the routing procedure now copies the wire of every net with a non-default rule before detailed routing and puts it back afterwards wherever the router left the shape count as it was; a copy put back this way was seen to give the net's DEF text unchanged.
+Run C put back all 54 trunks in both routing sessions, and the frozen check then counted 63 rerouted nets.
+
+Run A, on commit 487be9d, was the first routed ECO; its netlist could not be read by sign-off, because each new net had its cell's name (``Cannot add cell `\eco_fmt_format' because a signal with the same name was already created``).
+New nets now take the suffix ``_net``.
+
+Sign-off figures
+----------------
+
+The goals were written into ``signoff/holtite_dpd_dac_format.toml`` before the first ECO run, from the edit list: 22 cells and 48 nets, plus up to 12 repair buffers with one net each, and up to 20 neighbouring nets that the router might move.
+
+.. list-table:: Frozen figures of run C
+   :header-rows: 1
+
+   * - figure
+     - goal
+     - run C
+   * - ``cells_moved``
+     - at most 0
+     - 0
+   * - ``cells_added``
+     - at most 34
+     - 25
+   * - ``nets_rerouted``
+     - at most 80
+     - 63 (109 in run B)
+
+The [frozen] table keeps ports, pins, pin order, outline, placement and clock tree against release 1.1's ``final.odb``, with ``eco_fmt_*`` as its only exception; the clock tree's one change is the new register on its leaf net.
+
+.. list-table:: Timing before (release 1.1, run 8's sign-off) and after (ECO run C, sign-off), worst slack in ps
+   :header-rows: 1
+
+   * - check
+     - release 1.1
+     - ECO
+     - worst path through an ECO cell
+   * - func setup at SS
+     - +19.2
+     - +19.2
+     - +182.0, ``eco_fmt_format`` to lane 0's clock-gate enable
+   * - func hold at SS
+     - +23.2
+     - +23.2
+     - +68.5, ``saturated_11[0][9]`` to lane 0's ``dac_i[9]``
+   * - func setup at FF
+     - +364.9
+     - +364.9
+     - +468.3, as at SS
+   * - func hold at FF
+     - +4.8
+     - +4.8
+     - +27.3, as at SS
+   * - shift setup at SS
+     - +1,607.9
+     - +1,607.9
+     - +5,133.7
+   * - shift hold at SS
+     - +23.2
+     - +23.2
+     - +68.5
+   * - shift hold at FF
+     - +11.0
+     - +11.0
+     - +27.3
+
+The last column is ``eco/dac_format/new_paths.tcl`` on run C's final extraction, one mode and corner a session.
+The longest new path runs from the register port out to lane 0 and back to its clock gate beside the core clock root, about 360 um, and still leaves 182 ps.
+
+A metal-only version
+--------------------
+
+The release layout has no spare cells, so this ECO had to place cells.
+A metal-only version would have needed spares placed at global placement and left in the layout with tied inputs: near the register port a scan flop already on a core clock leaf and in a chain (a dont_touch spare flop stops the tree builder, so it would have been clocked and stitched like any flop), an inverter, a NAND2, an OA211, an AND4 and an OR2, and beside each lane's DAC registers two XNOR2, an XOR2 and an OR2, with three buffers along the path from the register port to the lanes for the inverted format net.
+The base layers would then stay as they were, and only the wiring of the nets above would change.
