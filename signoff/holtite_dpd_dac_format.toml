@@ -174,14 +174,14 @@ built = "build/eco/dac_format/flow/views/holtite_dpd_*.lib"
 name = "eco_format_unstitched"
 build = "openroad -no_init -exit -threads 1 tests/faults/eco_format_unstitched.tcl"
 command = "MAKEFLAGS= make -o build/eco/dac_format/flow/final.odb BUILD=build/flow NUM_THREADS=1 SCAN_DB=build/eco/dac_format/flow/final.odb CHECKS_DIR=build/eco/dac_format/flow/checks scan-shift"
-says = "SAYS_SCAN"
+says = "chain 4: inversion 0 in the list, 1 in the netlist"
 needs = ["build/eco/dac_format/flow/final.odb", "build/eco/dac_format/flow/scan_chains.txt"]
 
 [[fault]]
 name = "eco_format_without_reset"
 build = "openroad -no_init -exit -threads 1 tests/faults/eco_format_without_reset.tcl"
 command = "python3 -B scripts/four_state.py --db build/eco/dac_format/flow/final.odb --work build/eco/dac_format/flow/checks/four_state"
-says = "SAYS_FOUR"
+says = "dac_i is X or Z"
 needs = ["build/eco/dac_format/flow/final.odb"]
 
 [[fault]]
@@ -221,7 +221,7 @@ needs = ["build/eco/dac_format/flow/views/holtite_dpd.lef", "build/eco/dac_forma
 name = "eco_model_cross_check"
 build = "FAULT_VIEWS=build/eco/dac_format/flow/views python3 -B tests/faults/optimistic_arc.py"
 command = "MAKEFLAGS= make BUILD=build/eco/dac_format/flow VIEWS=build/eco/dac_format/flow/views -o build/eco/dac_format/flow/views/views.done NUM_THREADS=1 model-cross-check"
-says = "SAYS_CROSS"
+says = "FAIL SS late"
 needs = ["build/eco/dac_format/flow/final.odb", "build/eco/dac_format/flow/views/views.done", "build/eco/dac_format/flow/views/holtite_dpd.lef", "build/eco/dac_format/flow/views/holtite_dpd_SS.lib",
          "build/eco/dac_format/flow/views/holtite_dpd_SS_early.lib", "build/eco/dac_format/flow/views/holtite_dpd_SS.spef",
          "build/eco/dac_format/flow/views/holtite_dpd_TT.lib", "build/eco/dac_format/flow/views/holtite_dpd_TT_early.lib", "build/eco/dac_format/flow/views/holtite_dpd_TT.spef",

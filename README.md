@@ -15,23 +15,24 @@ The design is one level, so its flat timing is the sign-off timing itself.
 
 ## Targets
 
-Figures come from run 8 (`runs/release.rst`), a fresh clone of commit 253d76a built by `make signoff` at the pinned 8 threads, judged by `signoff run` and the project's own checks. Runs 6, 7 and 9 built the same layout and gave the same figures.
+Release 1.1's figures come from run 8 (`runs/release.rst`), a fresh clone of commit 253d76a built by `make signoff` at the pinned 8 threads, judged by `signoff run` and the project's own checks. Runs 6, 7 and 9 built the same layout and gave the same figures.
+The ECO's figures come from ECO run C (`runs/eco-dac-format.rst`), built on run 8's release database and judged by `signoff run signoff/holtite_dpd_dac_format.toml` and the own checks on the ECO'd layout.
 
-| target (statement of work) | limit | measured | source |
-|---|---|---|---|
-| setup at SS 0.63 V 100 C with OCV, both modes | slack >= 0 | func +19.2 ps at SS (+258.0 at TT, +364.9 at FF); shift +1,607.9 ps at SS | sign-off |
-| hold at SS and at the fast corner, both modes | slack >= 0 | func +23.2 ps at SS, +4.8 ps at FF; shift +23.2 ps at SS, +11.0 ps at FF | sign-off |
-| core skew, excluding scheduled offsets | <= 80 ps | 43.9 ps at SS, 34.8 ps at FF | `make clock-check`, sign-off extraction |
-| core insertion delay | <= 350 ps | 337.6 ps at SS, 219.3 ps at FF | `make clock-check`, sign-off extraction |
-| skew schedule, every offset within 15 ps of plan at both corners | 15 ps | worst member 9.9 ps from plan at SS and 9.6 ps at FF (LMS loop), macro groups within 5.1 ps | `make clock-check`, `constraints/skew_schedule.tsv` |
-| hold buffers | < 10% of standard-cell area | 5.07% | `make cell-mix` |
-| SLVT cells | <= 32% | 2.00% (1,298 of 65,004) | `make cell-mix` |
-| size | about 50,000 cells (statement of work); locked ceiling 100,000 | 54,736 synthesized cells at TAPS 6, the bottom of the accepted range. The planned size is corrected to about 55,000 (lanes about 7,600 cells each, LMS 9,298), with nothing padded or cut | synthesis log, sign-off |
-| outline | bounding box <= 26,874 um2 | 26,874 um2 (W 207.36 um by H 129.60 um, notched) | sign-off goal |
-| starting utilization | 52% | 51.9% over the notched core | floorplan log |
-| static IR drop per rail | <= 3% | 1.63% VDD, 1.64% VSS (estimate: macro power from the statement of work) | sign-off |
-| first chip at the resampler to first DAC sample | <= 16 cycles | 12 cycles | bench `+test=workload` |
-| DAC samples per 1,000 core cycles inside frames | >= 4,000 | 4,000 | bench `+test=workload` |
+| target (statement of work) | limit | release 1.1 | ECO dac_format (release 1.2) | source |
+|---|---|---|---|---|
+| setup at SS 0.63 V 100 C with OCV, both modes | slack >= 0 | func +19.2 ps at SS (+258.0 at TT, +364.9 at FF); shift +1,607.9 ps at SS | func +19.2 ps at SS (+258.0 at TT, +364.9 at FF); shift +1,607.9 ps at SS; through the ECO cells +182.0 ps | sign-off |
+| hold at SS and at the fast corner, both modes | slack >= 0 | func +23.2 ps at SS, +4.8 ps at FF; shift +23.2 ps at SS, +11.0 ps at FF | func +23.2 ps at SS, +4.8 ps at FF; shift +23.2 ps at SS, +11.0 ps at FF; through the ECO cells +27.3 ps at FF | sign-off |
+| core skew, excluding scheduled offsets | <= 80 ps | 43.9 ps at SS, 34.8 ps at FF | 43.9 ps at SS, 34.8 ps at FF | `make clock-check`, sign-off extraction |
+| core insertion delay | <= 350 ps | 337.6 ps at SS, 219.3 ps at FF | 337.6 ps at SS, 219.3 ps at FF | `make clock-check`, sign-off extraction |
+| skew schedule, every offset within 15 ps of plan at both corners | 15 ps | worst member 9.9 ps from plan at SS and 9.6 ps at FF (LMS loop), macro groups within 5.1 ps | unchanged: 9.9 ps at SS and 9.6 ps at FF (LMS loop) | `make clock-check`, `constraints/skew_schedule.tsv` |
+| hold buffers | < 10% of standard-cell area | 5.07% | 5.06% | `make cell-mix` |
+| SLVT cells | <= 32% | 2.00% (1,298 of 65,004) | 2.00% (1,298 of 65,029) | `make cell-mix` |
+| size | about 50,000 cells (statement of work); locked ceiling 100,000 | 54,736 synthesized cells at TAPS 6, the bottom of the accepted range. The planned size is corrected to about 55,000 (lanes about 7,600 cells each, LMS 9,298), with nothing padded or cut | 54,991 cells from the patched RTL; 25 cells added to the layout | synthesis log, sign-off |
+| outline | bounding box <= 26,874 um2 | 26,874 um2 (W 207.36 um by H 129.60 um, notched) | unchanged (frozen) | sign-off goal |
+| starting utilization | 52% | 51.9% over the notched core | unchanged (frozen) | floorplan log |
+| static IR drop per rail | <= 3% | 1.63% VDD, 1.64% VSS (estimate: macro power from the statement of work) | ECO_IR | sign-off |
+| first chip at the resampler to first DAC sample | <= 16 cycles | 12 cycles | 12 cycles | bench `+test=workload` |
+| DAC samples per 1,000 core cycles inside frames | >= 4,000 | 4,000 | 4,000 | bench `+test=workload` |
 
 Power on the workload is 76.2 mW, of which 67.8 mW is in the macros (an estimate, since their views are typical only).
 Clock-pin slew is at most 35.7 ps at TT (60 allowed), and the router and the kit's DRC deck report no violation.
