@@ -379,3 +379,17 @@ Checks
      - ``scripts/clock_check.tcl`` runs on the SPEF above. A missed offset is reported in the file and does not stop the target.
 
 A view that fails to write, or fails a check above, stops ``make views``.
+
+Release 1.2: the dac_format ECO
+-------------------------------
+
+Release 1.2 is release 1.1's layout with the ``dac_format`` ECO, which adds CTRL[5] DAC_FORMAT (offset-binary DAC samples, see the interface document).
+Ports, pins, outline, supply, placement of every release cell and the clock tree are unchanged, which the ECO's sign-off checks against release 1.1's database.
+Its views are written by ``make eco-views`` into ``build/eco/dac_format/flow/views/``, and the abstract and timing models are committed in ``views/dac_format/``.
+The abstract's pins and obstructions are those of release 1.1.
+
+The timing models differ from release 1.1's only where the ECO loads a port register.
+Bit 9 of each lane's ``dac_i`` register now also drives the comparison that opens the lane's clock gate, so ``dac_i[9]``, ``dac_i[19]``, ``dac_i[29]`` and ``dac_i[39]`` leave later than before, the most at ``dac_i[39]``.
+The table lists every group of ports in which some table entry moved by 0.05 ps or more, and every other arc, clock insertion included, moved by less than 0.05 ps.
+
+.. include:: integration_model_change.inc

@@ -99,6 +99,15 @@ New nets now take the suffix ``_net``.
 Sign-off figures
 ----------------
 
+``signoff run signoff/holtite_dpd_dac_format.toml -j 8 --record`` on run C's layout and commit 0142948 (the committed views of run C) gave SIGNOFF PASS with 31 checks passed in 14 minutes; ``record`` was not applicable in that run, because it wrote the ECO's 15 figures into ``runs/signoff.csv``.
+Every check judged the patched copy or the ECO'd layout: the bench's 12 runs on the RTL and on both netlists, coverage (99.1% of lines, 97.7% of branches), mutants (27 of 30 and 18 of 20 caught), equivalence of all 8,798 registers and 115 outputs with the patched RTL's synthesis, and the layout, timing, drop (1.63% on ``VDD``, 1.64% on ``VSS``, an estimate) and deck checks.
+The seven faults of the configuration, one for each own check on the ECO'd layout and for the view check, were each caught.
+
+The mutant survivors are 2, 4, 16, 92 and 103.
+Mutant 103 is release 1.1's mutant 102 (the capture of ``request_data`` under the inverted ``bus_req``) in the patched ``regs``; the release's proof of it (``tests/formal/mutants.sby``) covers the release's ``regs``, not the patched one, which has the new ``dac_format`` output, so for the ECO it stays a survivor without a proof.
+The draw placed one mutant in the new RTL, number 101 (the lane's clock-gate enable held at 1), which sign-off set aside by rule.
+The bench was also seen to fail on eight hand-made edits of the new logic (the gate's new term held at 0, the bit 9 inversion left out of ``dac_i``, the idle ``dac_q`` held at 0, DAC_FORMAT's reset value, its read-back, its write, the lane's reset value, and a bench amplifier that does not decode offset binary).
+
 The goals were written into ``signoff/holtite_dpd_dac_format.toml`` before the first ECO run, from the edit list: 22 cells and 48 nets, plus up to 12 repair buffers with one net each, and up to 20 neighbouring nets that the router might move.
 
 .. list-table:: Frozen figures of run C

@@ -228,3 +228,36 @@ Clocks are ideal up to placement, so hold is not judged there. The rows from the
      - 65,004
      - 9,506
      - ``release.rst``
+   * - ECO dac_format run A, on run 8's database
+     - 487be9d
+     - ECO routed; sign-off could not read its netlist (net and cell of one name)
+     - +19.2 func
+     - 0
+     - +5.7 func (FF), flow figure
+     - 0
+     - 0 router markers
+     - 65,029
+     - not measured
+     - ``eco-dac-format.rst``
+   * - ECO dac_format run B
+     - e727a6f
+     - ECO sign-off groups logic, timing, layout; frozen 109 nets rerouted against a goal of 80
+     - +19.2 func, +1,608 shift
+     - 0
+     - +4.8 func (FF), +11.0 shift (FF)
+     - 0
+     - 0 router markers, 0 from the deck
+     - 65,029
+     - 9,510
+     - ``eco-dac-format.rst``
+   * - ECO dac_format run C
+     - 9d7cd71
+     - ECO sign-off, SIGNOFF PASS (31 checks)
+     - +19.2 func, +1,608 shift
+     - 0
+     - +4.8 func (FF), +11.0 shift (FF)
+     - 0
+     - 0 router markers, 0 from the deck
+     - 65,029
+     - 9,510
+     - ``eco-dac-format.rst``

@@ -14,3 +14,18 @@ holtite_dpd,setup_slack_ns,0.019197
 holtite_dpd,synth_cells,54736
 holtite_dpd,timed_endpoints,45420
 holtite_dpd,wire_length_um,357087
+holtite_dpd_dac_format,bench_chip_to_dac_cycles,12
+holtite_dpd_dac_format,bench_dac_samples_per_kcycle,4000
+holtite_dpd_dac_format,cell_area_um2,9509.54
+holtite_dpd_dac_format,core_area_um2,25436.9
+holtite_dpd_dac_format,die_area_um2,26873.9
+holtite_dpd_dac_format,excepted_endpoints,488
+holtite_dpd_dac_format,exceptions,8
+holtite_dpd_dac_format,hold_slack_ns,0.004775
+holtite_dpd_dac_format,max_delays_ns,14.947
+holtite_dpd_dac_format,period_ns,0.947
+holtite_dpd_dac_format,power_mw,76.2378
+holtite_dpd_dac_format,setup_slack_ns,0.019198
+holtite_dpd_dac_format,synth_cells,54991
+holtite_dpd_dac_format,timed_endpoints,45425
+holtite_dpd_dac_format,wire_length_um,357652

@@ -30,7 +30,7 @@ The ECO's figures come from ECO run C (`runs/eco-dac-format.rst`), built on run 
 | size | about 50,000 cells (statement of work); locked ceiling 100,000 | 54,736 synthesized cells at TAPS 6, the bottom of the accepted range. The planned size is corrected to about 55,000 (lanes about 7,600 cells each, LMS 9,298), with nothing padded or cut | 54,991 cells from the patched RTL; 25 cells added to the layout | synthesis log, sign-off |
 | outline | bounding box <= 26,874 um2 | 26,874 um2 (W 207.36 um by H 129.60 um, notched) | unchanged (frozen) | sign-off goal |
 | starting utilization | 52% | 51.9% over the notched core | unchanged (frozen) | floorplan log |
-| static IR drop per rail | <= 3% | 1.63% VDD, 1.64% VSS (estimate: macro power from the statement of work) | ECO_IR | sign-off |
+| static IR drop per rail | <= 3% | 1.63% VDD, 1.64% VSS (estimate: macro power from the statement of work) | 1.63% VDD, 1.64% VSS (estimate) | sign-off |
 | first chip at the resampler to first DAC sample | <= 16 cycles | 12 cycles | 12 cycles | bench `+test=workload` |
 | DAC samples per 1,000 core cycles inside frames | >= 4,000 | 4,000 | 4,000 | bench `+test=workload` |
 
@@ -38,6 +38,21 @@ Power on the workload is 76.2 mW, of which 67.8 mW is in the macros (an estimate
 Clock-pin slew is at most 35.7 ps at TT (60 allowed), and the router and the kit's DRC deck report no violation.
 Bench 12 runs pass, with 99.1% of lines and 97.7% of branches covered and 27 of 30 and 18 of 20 mutants caught; four of the five survivors are proved equivalent to the design (`runs/bench-mutants.rst`).
 The worst path of each timing class in both modes is tabulated in `runs/paths.rst` (run 4, with the limiting classes of run 6, whose layout run 8 repeats).
+
+## Release 1.2: the dac_format ECO
+
+Release 1.2 adds CTRL[5] DAC_FORMAT to release 1.1 as a functional ECO on its routed database.
+With the bit set, bit 9 of each of the eight DAC samples is inverted in every cycle, so the bus carries offset binary and reads 0x200 between frames; the new format reaches the bus in the core cycle after the write, also between frames, when each lane's clock gate opens once for it (specification, section DAC format; interface, requests that meet).
+The frozen RTL, constraints and flow scripts are unchanged, so `make` still rebuilds release 1.1.
+The RTL, model, bench and vector changes are patches in `eco/dac_format/`, applied to a copy under `build/eco/dac_format/src/`, and `eco/dac_format/eco_func.tcl` and `eco_repair.tcl` edit release 1.1's `final.odb` by query: 22 new cells in filler sites, a scan flop stitched into chain 4 and clocked from the leaf net of the other CTRL bits, repair in each mode on extracted wires (three buffers and one resize in func mode, nothing in shift mode), and incremental routing (`runs/eco-dac-format.rst`).
+
+ECO run C (commit 9d7cd71, on run 8's release database in the working build) gave SIGNOFF PASS with 31 checks from `signoff run signoff/holtite_dpd_dac_format.toml`, whose [frozen] table holds ports, pins, pin order, outline, placement and clock tree to release 1.1's database.
+Its frozen figures are within the goals written before the first ECO run: `cells_moved` 0 (at most 0), `cells_added` 25 (at most 34) and `nets_rerouted` 63 (at most 80).
+Timing equals release 1.1's in both modes at every corner, and the worst paths through ECO cells leave +182.0 ps of setup at SS and +27.3 ps of hold at FF.
+The patched bench passes its 12 runs on the RTL and on both netlists, with 99.1% of lines and 97.7% of branches covered and 27 of 30 and 18 of 20 mutants caught; equivalence proves the ECO'd netlist against the patched RTL's synthesis.
+The own checks run on the ECO'd layout too, and the ECO's configuration plants a fault for each, the model cross-check included.
+
+Release 1.2 is not released yet: a fresh clone's `make signoff`, which builds and signs off release 1.1 and then the ECO, and `signoff run --release` on the ECO's configuration after it, have not been run.
 
 ## Release 1.1
 
@@ -57,7 +72,7 @@ Known limits, none of which fails a check:
 
 - The shift ECO session still removes and reroutes every signal wire. Kept wires left 250 markers that three trials did not clear (`runs/closure.rst`, section Incremental ECO routing).
 - The SRAM macros have typical views only, so every figure through a macro, IR drop and power are estimates.
-- The model cross-check has no planted fault in the sign-off configuration. It was seen to fail on two damaged models.
+- The model cross-check has no planted fault in release 1.1's sign-off configuration. It was seen to fail on two damaged models, and the ECO's configuration plants one.
 - Five mutants of the draw survive the bench: 2, 4, 92 and 102 are proved equivalent to the design, and 16 is caught by the formal check of the handshake (`runs/bench-mutants.rst`).
 
 The hand-off views and the targets that build them:
@@ -72,6 +87,8 @@ The hand-off views and the targets that build them:
 | constraints | `build/flow/views/holtite_dpd_func_SS.sdc` and the five other files of each mode and corner | `make views` |
 | clock insertion and achieved skew schedule | `build/flow/views/clock_insertion.txt`, `skew_schedule.txt` | `make views` |
 | integration notes | `doc/integration.rst`, tables generated by `doc/integration_tables.py` from run 8 | |
+| ECO dac_format: GDS, netlist, SPEF, SDC, clock insertion and achieved skew schedule | `build/eco/dac_format/flow/final.gds` and `build/eco/dac_format/flow/views/`, as above | `make eco-final eco-views` |
+| ECO dac_format: abstract and late and early timing models | `views/dac_format/` (committed); the arcs that changed from release 1.1 are tabulated in the integration notes by `doc/integration_model_change.py` | `make eco-views` |
 
 The committed abstract and models equal the ones that `make views` rebuilds, which sign-off checks (`rebuilt`).
 
@@ -91,7 +108,8 @@ The committed abstract and models equal the ones that `make views` rebuilds, whi
 | `flow/` | synthesis, scan, floorplan, pins, power grid, placement, shift-mode repair, clock tree, routing, ECO, stream and hand-off view scripts |
 | `scripts/` | the project's own checks and the layout picture |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `views/` | hand-off abstract and timing models of the release run, written by `make views` and held to the rebuilt ones by sign-off |
+| `views/` | hand-off abstract and timing models of the release run, written by `make views` and held to the rebuilt ones by sign-off; `views/dac_format/` those of the ECO |
+| `eco/dac_format/` | the dac_format ECO: patches of the RTL, model, bench and vectors, the scripts that edit release 1.1's routed database, and their make rules |
 | `runs/` | run table and run records |
 
 ## Tools
@@ -105,10 +123,10 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model's self-checks, the proofs of the crossing reset handshake and of four equivalent mutants, `signoff run signoff/holtite_dpd.toml --only lock,design,bench,mutants,coverage`, the flow through global placement, the floorplan and scan check, and `signoff run --early` on the placed database.
+It runs the model's self-checks, the proofs of the crossing reset handshake and of four equivalent mutants, `signoff run signoff/holtite_dpd.toml --only lock,design,bench,mutants,coverage`, the ECO's patched copy with its model's self-checks and `signoff run signoff/holtite_dpd_dac_format.toml --only lock,design,bench` (about 1.3 min of the CI run), the flow through global placement, the floorplan and scan check, and `signoff run --early` on the placed database.
 Build results go to `build/`, which may be a link to a cache folder.
 
-`make signoff` builds the flow to the GDS (`make gds`: clock tree, global and detailed routing, the ECO stage, filler, stream) and the hand-off views (`make views`: abstract LEF, Liberty models and SPEF at SS, TT and FF, the SDC of each mode at SS, TT and FF, the netlist, the clock insertion and the achieved skew schedule, each read back), runs the full `signoff run`, which reads the views, then the project's own checks of what the sign-off command does not measure (`make own-checks`), since the clock check reads the extraction of that run, and last the table of worst paths by class (`make path-classes`).
+`make signoff` builds the flow to the GDS (`make gds`: clock tree, global and detailed routing, the ECO stage, filler, stream) and the hand-off views (`make views`: abstract LEF, Liberty models and SPEF at SS, TT and FF, the SDC of each mode at SS, TT and FF, the netlist, the clock insertion and the achieved skew schedule, each read back), runs the full `signoff run`, which reads the views, then the project's own checks of what the sign-off command does not measure (`make own-checks`), since the clock check reads the extraction of that run, and the table of worst paths by class (`make path-classes`), and last the ECO (`make eco-signoff`: the patched copy and its synthesis, the ECO sessions, the stream, the ECO's views, `signoff run signoff/holtite_dpd_dac_format.toml` and the own checks on the ECO'd layout).
 Every stage runs at 8 threads, fixed in the Makefile, so that a rebuild repeats the recorded layout.
 
 | target | checks |
@@ -124,7 +142,7 @@ Every stage runs at 8 threads, fixed in the Makefile, so that a rebuild repeats 
 
 Every step of `make signoff` runs even when one before it failed.
 The sign-off run plants the faults of `signoff/holtite_dpd.toml` in copies of the project and its build, and each own check and the view check must pass on the clean copy and fail on its damaged one.
-The model cross-check has no planted fault in `signoff/holtite_dpd.toml`; it was seen to fail on two damaged models (`runs/closure.rst`, section Early timing model).
+The model cross-check has no planted fault in `signoff/holtite_dpd.toml`, whose release configuration is left as release 1.1 signed it off; `signoff/holtite_dpd_dac_format.toml` plants one on the ECO's models.
 
 The constraints set no clock-path slew limit, so no own clock-slew check is needed; the sign-off command's clock check holds clock-pin slew at the typical corner.
 The flow repairs each mode with its own constraints in a session of its own (`flow/shift.tcl` after placement and after the clock tree, `flow/eco_shift.tcl` after routing), because this OpenROAD's multi-mode analysis gave port and clock arrivals that disagreed with single-mode analysis of the same database.
