@@ -24,7 +24,7 @@ ECO_INPUTS := flow/setup.tcl flow/eco.tcl flow/eco_shift.tcl flow/skew.tcl const
 FINAL_INPUTS := flow/setup.tcl flow/final.tcl flow/report.tcl flow/stream.py constraints/holtite_dpd.sdc constraints/func.sdc
 VIEWS_INPUTS := flow/setup.tcl flow/skew.tcl flow/views.tcl flow/views_sdc.tcl flow/views_schedule.tcl flow/views_lef.tcl flow/views_check.tcl scripts/clock_check.tcl constraints/holtite_dpd.sdc constraints/func.sdc constraints/shift.sdc constraints/skew_schedule.tsv
 
-.PHONY: model-cross-check own-checks formal ci model-test function synth floorplan place ci-place early check-floorplan picture final-picture cts global-route route eco final gds views signoff signoff-run clean-flow FORCE
+.PHONY: release-signoff model-cross-check own-checks formal ci model-test function synth floorplan place ci-place early check-floorplan picture final-picture cts global-route route eco final gds views signoff signoff-run clean-flow FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -33,8 +33,8 @@ place: $(BUILD)/place.odb
 # A stage reruns when the content of its inputs, or of the stage before, changes; dates and paths are ignored.
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(1) | cut -d ' ' -f 1 | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; sha256sum $(1) | cut -d ' ' -f 1 | sha256sum > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 $(BUILD)/synth.hash: FORCE
@@ -212,10 +212,14 @@ ci-place: place check-floorplan early
 
 # The views come before the sign-off run, which compares the committed views with the built ones and plants faults in
 # copies of them, and the own checks after it, since the clock check reads its extraction. The goals run in this
-# order, each one after any failure before it, and the dac_format ECO on release 1.1's layout follows with its own
-# sign-off and checks.
+# order, each one after any failure before it. The dac_format ECO on release 1.1's layout runs beside them with its
+# own sign-off and checks, since it needs only release 1.1's final database. A stamp is written under a name of its
+# own process, because both branches check the release's stamps.
 signoff: $(BUILD)/final.gds
-	$(MAKE) -j1 -k views signoff-run own-checks path-classes eco-signoff
+	$(MAKE) -j2 -k release-signoff eco-signoff
+
+release-signoff:
+	$(MAKE) -j1 -k views signoff-run own-checks path-classes
 
 signoff-run:
 	signoff run signoff/$(TOP).toml -j $(NUM_THREADS) --out build/signoff/$(TOP)
