@@ -193,7 +193,7 @@ early: $(BUILD)/place.odb
 
 # continuous integration: the model's self-checks, the bench with its mutants and coverage, then the flow through global
 # placement, the floorplan check and the early sign-off
-ci: model-test formal function eco-function ci-place
+ci: model-test formal eco-formal function eco-function ci-place
 
 # proofs of the crossing reset handshake: safety, a bound on reopening, and a defined state after reset;
 # then four mutants of the draw proved equivalent to the design

@@ -36,6 +36,12 @@ Every new cell is named ``eco_fmt_*``.
      - ``dac_i[9]`` against the format, ORed into the ``valid[10]`` input of the clock gate's enable OR (review case E1)
 
 That is 22 cells, and the edit changes the pins of 48 nets.
+
+.. figure:: eco-dac-format.png
+
+   Run C's layout (``make eco-picture``), cells coloured by unit as in the README, with the ECO's cells in black and drawn 2 um larger than they are.
+   The cluster at about (49, 41) um is the register, the one at the south edge near x = 45 um the read path, and the marks along the notch's faces and inside the lane regions are the lanes' cells and the repair buffers of the format net.
+
 Each cell takes the nearest run of abutting filler and decap cells at least as wide as itself, an exact fit preferred, and only those fillers are removed (31 in the edit session); what a cell leaves of a run is filled again with fillers named ``eco_fmt_fill_*``.
 No start cell moves.
 

@@ -15,6 +15,7 @@ units = [
     ("aligner", r"^u_adapter\.alignment", 0x911eb4),
     ("adapter", r"^u_adapter", 0xf032e6),
     ("fifo", r"^u_enc_fifo", 0xa9a9a9),
+    ("eco", r"^eco_fmt_", 0x000000),
     ("other", r"", 0x808080),
 ]
 
@@ -42,6 +43,9 @@ with open(os.environ["PICTURE_BOXES"]) as boxes:
             top.shapes(region_layer).insert(box)
             continue
         unit = next(name for name, pattern, _ in units if re.search(pattern, words[1]))
+        # the cells of an ECO are a few sites wide, so they are drawn 2 um larger to be seen
+        if unit == "eco":
+            box = box.enlarged(1.0, 1.0)
         top.shapes(layers[unit]).insert(box)
 
 view = lay.LayoutView()

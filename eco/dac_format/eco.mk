@@ -7,11 +7,13 @@ ECO_FLOW := $(ECO_DIR)/flow
 ECO_CONFIG := signoff/$(TOP)_$(ECO_NAME).toml
 ECO_SIGNOFF := build/signoff/$(TOP)_$(ECO_NAME)
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
-ECO_COPIED := design.json $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/macros/*.sv model/*.py)) $(sort $(shell find tests/cases -type f))
+ECO_COPIED := design.json $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/macros/*.sv model/*.py)) $(sort $(shell find tests/cases -type f)) \
+  $(sort $(wildcard tests/formal/*.sby tests/formal/*.sv tests/formal/*.v tests/formal/*.py))
 ECO_SCRIPTS := eco/$(ECO_NAME)/eco_common.tcl eco/$(ECO_NAME)/eco_func.tcl eco/$(ECO_NAME)/eco_repair.tcl
 ECO_FINAL_INPUTS := flow/setup.tcl flow/final.tcl flow/report.tcl flow/stream.py constraints/holtite_dpd.sdc constraints/func.sdc
 
-.PHONY: eco-function eco-copy eco-synth eco eco-final eco-views eco-signoff eco-signoff-run eco-own-checks eco-model-cross-check
+.PHONY: eco-picture eco-function eco-copy eco-synth eco eco-final eco-views eco-signoff eco-signoff-run eco-own-checks eco-model-cross-check \
+  eco-formal
 
 eco-copy: $(ECO_SRC)/design.json
 eco-synth: $(ECO_FLOW)/synth.v
@@ -89,3 +91,14 @@ eco-own-checks:
 eco-function: $(ECO_SRC)/design.json
 	python3 -m pytest -q $(ECO_SRC)/model
 	signoff run $(ECO_CONFIG) --only lock,design,bench -j 8 --out $(ECO_SIGNOFF).function
+
+# Mutant 103 of the ECO's draw is release mutant 102 on the patched regs. The release proof does not compare
+# DAC_FORMAT, so it is proved again with the patched miter.
+eco-formal: $(ECO_SRC)/design.json
+	python3 tests/formal/mutate.py --root $(ECO_SRC) --out $(ECO_DIR)/formal
+	sby -f --prefix $(ECO_DIR)/formal/mutants eco/$(ECO_NAME)/mutants.sby request
+
+# the ECO'd layout, its cells marked in black
+eco-picture: $(ECO_FLOW)/final.odb scripts/layout_picture.tcl scripts/layout_picture.py
+	PICTURE_DB=$(ECO_FLOW)/final.odb PICTURE_BOXES=$(ECO_FLOW)/final_boxes.txt $(OPENROAD) scripts/layout_picture.tcl > $(ECO_FLOW)/final_picture.log 2>&1
+	PICTURE_BOXES=$(ECO_FLOW)/final_boxes.txt PICTURE_PNG=$(ECO_FLOW)/final.png klayout -zz -r scripts/layout_picture.py

@@ -123,7 +123,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model's self-checks, the proofs of the crossing reset handshake and of four equivalent mutants, `signoff run signoff/holtite_dpd.toml --only lock,design,bench,mutants,coverage`, the ECO's patched copy with its model's self-checks and `signoff run signoff/holtite_dpd_dac_format.toml --only lock,design,bench` (about 1.3 min of the CI run), the flow through global placement, the floorplan and scan check, and `signoff run --early` on the placed database.
+It runs the model's self-checks, the proofs of the crossing reset handshake and of four equivalent mutants, `signoff run signoff/holtite_dpd.toml --only lock,design,bench,mutants,coverage`, the ECO's patched copy with its model's self-checks, the proof of its mutant 103 (`make eco-formal`) and `signoff run signoff/holtite_dpd_dac_format.toml --only lock,design,bench` (about 1.3 min of the CI run without the proof, which took 8 s alone), the flow through global placement, the floorplan and scan check, and `signoff run --early` on the placed database.
 Build results go to `build/`, which may be a link to a cache folder.
 
 `make signoff` builds the flow to the GDS (`make gds`: clock tree, global and detailed routing, the ECO stage, filler, stream) and the hand-off views (`make views`: abstract LEF, Liberty models and SPEF at SS, TT and FF, the SDC of each mode at SS, TT and FF, the netlist, the clock insertion and the achieved skew schedule, each read back), runs the full `signoff run`, which reads the views, then the project's own checks of what the sign-off command does not measure (`make own-checks`), since the clock check reads the extraction of that run, and the table of worst paths by class (`make path-classes`), and last the ECO (`make eco-signoff`: the patched copy and its synthesis, the ECO sessions, the stream, the ECO's views, `signoff run signoff/holtite_dpd_dac_format.toml` and the own checks on the ECO'd layout).
