@@ -106,11 +106,20 @@ Sign-off figures
 ----------------
 
 ``signoff run signoff/holtite_dpd_dac_format.toml -j 8 --record`` on run C's layout and commit 0142948 (the committed views of run C) gave SIGNOFF PASS with 31 checks passed in 14 minutes; ``record`` was not applicable in that run, because it wrote the ECO's 15 figures into ``runs/signoff.csv``.
-Every check judged the patched copy or the ECO'd layout: the bench's 12 runs on the RTL and on both netlists, coverage (99.1% of lines, 97.7% of branches), mutants (27 of 30 and 18 of 20 caught), equivalence of all 8,798 registers and 115 outputs with the patched RTL's synthesis, and the layout, timing, drop (1.63% on ``VDD``, 1.64% on ``VSS``, an estimate) and deck checks.
+It judged equivalence of all 8,798 registers and 115 outputs with the patched RTL's synthesis, and the layout, timing, drop (1.63% on ``VDD``, 1.64% on ``VSS``, an estimate) and deck checks.
 The seven faults of the configuration, one for each own check on the ECO'd layout and for the view check, were each caught.
 
+That run's bench checks were not valid, though: the copy under ``build/eco/dac_format/src/`` had last been made when only the RTL patch existed, and no rule rebuilt it before the sign-off run, so its bench, model and vectors were release 1.1's on the patched RTL.
+The copy was then made again from all patches, and ``--only lock,design,bench,coverage,mutants,gatesim,power`` on it passed: 12 bench runs on the RTL and on both netlists from four starts each, 99.1% of lines and 97.7% of branches covered, 27 of 30 and 18 of 20 mutants caught, and the same workload power (76.2 mW) and bench figures.
+``make eco-signoff`` now builds the copy first, since ``eco-signoff`` depends on the copy's synthesis, and the fresh clone's run makes it from the committed patches.
+
+The ECO's own checks on run C's layout passed: the scan shift through all 16 chains (chain 4 with 622 flops and inversion 0), the four-state simulation, the clock check with the skew schedule at SS and FF on sign-off's extraction (skew 43.9 and 34.8 ps, insertion 337.6 and 219.3 ps, every offset within 9.9 ps of plan), the cell mix (hold buffers 5.06% of cell area, SLVT 2.00%), the view check and the model cross-check at SS, TT and FF.
+
 The mutant survivors are 2, 4, 16, 92 and 103.
-Mutant 103 is release 1.1's mutant 102 (the capture of ``request_data`` under the inverted ``bus_req``) in the patched ``regs``; the release's proof of it (``tests/formal/mutants.sby``) covers the release's ``regs``, not the patched one, which has the new ``dac_format`` output, so for the ECO it stays a survivor without a proof.
+Mutant 103 is release 1.1's mutant 102 (the capture of ``request_data`` under the inverted ``bus_req``) in the patched ``regs``.
+The release's proof of it covers the release's ``regs``, whose miter does not compare the new ``dac_format`` output, so ``make eco-formal`` proves it again on the patched copy with a patched miter (``eco/dac_format/formal.patch``, ``eco/dac_format/mutants.sby``): abc pdr passed in 8 s.
+The same miter fails at step 24, on the ``dac_format`` comparison, for a copy of the mutant that also drops the write of control[5]; the release's miter caught that copy only at step 45, through the CTRL read-back.
+Mutants 2, 4 and 92 are proved as in release 1.1, on modules that the ECO does not change, and 16 is caught by the formal check of the handshake.
 The draw placed one mutant in the new RTL, number 101 (the lane's clock-gate enable held at 1), which sign-off set aside by rule.
 The bench was also seen to fail on eight hand-made edits of the new logic (the gate's new term held at 0, the bit 9 inversion left out of ``dac_i``, the idle ``dac_q`` held at 0, DAC_FORMAT's reset value, its read-back, its write, the lane's reset value, and a bench amplifier that does not decode offset binary).
 
