@@ -105,7 +105,7 @@ New nets now take the suffix ``_net``.
 Sign-off figures
 ----------------
 
-``signoff run signoff/holtite_dpd_dac_format.toml -j 8 --record`` on run C's layout and commit 0142948 (the committed views of run C) gave SIGNOFF PASS with 31 checks passed in 14 minutes; ``record`` was not applicable in that run, because it wrote the ECO's 15 figures into ``runs/signoff.csv``.
+``signoff run signoff/holtite_dpd_dac_format.toml -j 8 --record`` on run C's layout and commit 05696da (run C's committed views and the faults' messages) gave SIGNOFF PASS with 31 checks passed in 14 minutes; ``record`` was not applicable in that run, because it wrote the ECO's 15 figures into ``runs/signoff.csv``.
 It judged equivalence of all 8,798 registers and 115 outputs with the patched RTL's synthesis, and the layout, timing, drop (1.63% on ``VDD``, 1.64% on ``VSS``, an estimate) and deck checks.
 The seven faults of the configuration, one for each own check on the ECO'd layout and for the view check, were each caught.
 

@@ -73,7 +73,7 @@ $(ECO_FLOW)/views/views.done: $(ECO_FLOW)/views.hash $(ECO_FLOW)/final.odb
 eco-signoff: $(ECO_FLOW)/final.gds $(ECO_FLOW)/synth.v
 	$(MAKE) -j1 -k eco-views eco-signoff-run eco-own-checks
 
-eco-signoff-run:
+eco-signoff-run: $(ECO_SRC)/design.json
 	signoff run $(ECO_CONFIG) -j $(NUM_THREADS) --out $(ECO_SIGNOFF)
 
 # Own checks on the ECO'd layout. The layout and views are marked old, so that no stamp of the release's chain is

@@ -46,7 +46,8 @@ With the bit set, bit 9 of each of the eight DAC samples is inverted in every cy
 The frozen RTL, constraints and flow scripts are unchanged, so `make` still rebuilds release 1.1.
 The RTL, model, bench and vector changes are patches in `eco/dac_format/`, applied to a copy under `build/eco/dac_format/src/`, and `eco/dac_format/eco_func.tcl` and `eco_repair.tcl` edit release 1.1's `final.odb` by query: 22 new cells in filler sites, a scan flop stitched into chain 4 and clocked from the leaf net of the other CTRL bits, repair in each mode on extracted wires (three buffers and one resize in func mode, nothing in shift mode), and incremental routing (`runs/eco-dac-format.rst`).
 
-ECO run C (commit 9d7cd71, on run 8's release database in the working build) gave SIGNOFF PASS with 31 checks from `signoff run signoff/holtite_dpd_dac_format.toml`, whose [frozen] table holds ports, pins, pin order, outline, placement and clock tree to release 1.1's database.
+ECO run C (built by the scripts of commit 9d7cd71 on run 8's release database in the working build) gave SIGNOFF PASS with 31 checks from `signoff run signoff/holtite_dpd_dac_format.toml` on commit 05696da, whose [frozen] table holds ports, pins, pin order, outline, placement and clock tree to release 1.1's database.
+That run's bench checks ran on a stale copy of the sources, and were run again on the copy made from all patches, where they passed (`runs/eco-dac-format.rst`).
 Its frozen figures are within the goals written before the first ECO run: `cells_moved` 0 (at most 0), `cells_added` 25 (at most 34) and `nets_rerouted` 63 (at most 80).
 Timing equals release 1.1's in both modes at every corner, and the worst paths through ECO cells leave +182.0 ps of setup at SS and +27.3 ps of hold at FF.
 The patched bench passes its 12 runs on the RTL and on both netlists, with 99.1% of lines and 97.7% of branches covered and 27 of 30 and 18 of 20 mutants caught; equivalence proves the ECO'd netlist against the patched RTL's synthesis.
