@@ -53,7 +53,8 @@ Timing equals release 1.1's in both modes at every corner, and the worst paths t
 The patched bench passes its 12 runs on the RTL and on both netlists, with 99.1% of lines and 97.7% of branches covered and 27 of 30 and 18 of 20 mutants caught; equivalence proves the ECO'd netlist against the patched RTL's synthesis.
 The own checks run on the ECO'd layout too, and the ECO's configuration plants a fault for each, the model cross-check included.
 
-Release 1.2 is not released yet: a fresh clone's `make signoff`, which builds and signs off release 1.1 and then the ECO, and `signoff run --release` on the ECO's configuration after it, have not been run.
+On run C's layout and commit 1e402ac, `signoff run signoff/holtite_dpd_dac_format.toml --release`, which allows nothing open and compares the figures with `runs/signoff.csv`, gave SIGNOFF PASS with 32 checks.
+Release 1.2 is not released yet: a fresh clone's `make signoff`, which builds and signs off release 1.1 and then the ECO, and `signoff run --release` on that clone's ECO, have not finished.
 
 ## Release 1.1
 
