@@ -68,6 +68,12 @@ Every start cell and every start net that the edit did not change is held by ``s
    eco_shift: no repair needed, the routing of build/eco/dac_format/flow/eco_func_repair.odb stands
 
 In func mode the inverted format net, which reaches all four lanes, got three buffers (``eco_fmt_func_repair_0`` to ``_2``) and a stronger register.
+On the routed edit, before them, setup at SS was -55.9 ps; after them it was +19.2 ps, the release's own worst path, so the miss lay on paths that only this repair changed, those through the format net.
+
+.. code-block:: text
+
+   eco_func: func setup at SS before -55.9 ps
+   eco_func: func setup at SS after repair 19.2 ps
 Shift mode needed nothing: hold of the new scan connections is met at both corners.
 
 .. list-table:: Stage times of run C (minutes, 8 threads)
