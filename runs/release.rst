@@ -227,3 +227,18 @@ Commit f3aea2e added ``make model-cross-check`` (``closure.rst``, section Early 
 Every other own check, the view check and the worst paths by class passed as in run 8.
 The final netlist and DEF equal run 8's byte for byte, and the abstract and the six timing models that run 9 built equal the committed ones byte for byte.
 Its stage times, in minutes, were 0.9 for synthesis and floorplan, 6.9 for placement, 10.3 for the clock tree, 4.6 for global and 16.9 for detailed routing, 30.8 for the ECO sessions, 2.6 for the final stage, 14.6 for the views, 14.7 for the sign-off run and 10.0 for the own checks and worst paths, 112.2 in all, with the machine running nothing else of this project.
+
+Run 10: release 1.1 and the dac_format ECO from a fresh clone
+-------------------------------------------------------------
+
+Run 10 is a fresh clone of commit fa58e83, in which ``make signoff`` builds release 1.1 and signs it off, and beside that builds the ``dac_format`` ECO on release 1.1's final database and signs it off (``eco-dac-format.rst``), with ``build/`` linked to an empty cache folder and nothing committed or changed after the clone.
+Release 1.1's netlist and DEF equal run 8's byte for byte, and the ECO's netlist and DEF equal those of ECO run C, built in the working build, byte for byte.
+The abstracts and the twelve timing models that run 10 built equal the committed ones of both layouts byte for byte.
+
+.. code-block:: text
+
+   SIGNOFF PASS holtite_dpd: 31 passed; not applicable: frozen, antenna, levels   (faults 9 of 9, record 17 of 17)
+
+Release 1.1's own checks, its view check and the model cross-check passed as in run 9.
+The flow to release 1.1's GDS took 87 minutes (synthesis 04:40, final database 06:06), more than run 9's 73, because a CI run shared the machine during the ECO sessions.
+Release 1.1's views, sign-off run and own checks then ran beside the ECO's copy, synthesis, sessions (28 minutes to its GDS), views and sign-off.

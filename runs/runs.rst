@@ -261,3 +261,14 @@ Clocks are ideal up to placement, so hold is not judged there. The rows from the
      - 65,029
      - 9,510
      - ``eco-dac-format.rst``
+   * - run 10: release 1.1 and the ECO from a fresh clone
+     - fa58e83
+     - GDS of both; release 1.1 sign-off PASS (31 checks)
+     - +19.2 func, +1,608 shift
+     - 0
+     - +4.8 func (FF), +11.0 shift (FF)
+     - 0
+     - 0 router markers, 0 from the deck
+     - 65,004 and 65,029
+     - 9,506 and 9,510
+     - ``release.rst``

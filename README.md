@@ -54,7 +54,8 @@ The patched bench passes its 12 runs on the RTL and on both netlists, with 99.1%
 The own checks run on the ECO'd layout too, and the ECO's configuration plants a fault for each, the model cross-check included.
 
 On run C's layout and commit 1e402ac, `signoff run signoff/holtite_dpd_dac_format.toml --release`, which allows nothing open and compares the figures with `runs/signoff.csv`, gave SIGNOFF PASS with 32 checks.
-Release 1.2 is not released yet: a fresh clone's `make signoff`, which builds and signs off release 1.1 and then the ECO, and `signoff run --release` on that clone's ECO, have not finished.
+Run 10, a fresh clone of commit fa58e83 whose `make signoff` builds and signs off release 1.1 and beside it the ECO, gave SIGNOFF PASS with 31 checks on release 1.1, on a netlist and DEF identical to run 8's, and built the ECO's netlist and DEF identical to run C's (`runs/release.rst`).
+Release 1.2 is not released yet: the ECO's sign-off and own checks in run 10, and `signoff run --release` on that clone's ECO, had not finished when this was written.
 
 ## Release 1.1
 
