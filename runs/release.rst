@@ -240,5 +240,11 @@ The abstracts and the twelve timing models that run 10 built equal the committed
    SIGNOFF PASS holtite_dpd: 31 passed; not applicable: frozen, antenna, levels   (faults 9 of 9, record 17 of 17)
 
 Release 1.1's own checks, its view check and the model cross-check passed as in run 9.
+The ECO's configuration gave SIGNOFF PASS too, with its frozen figures as in run C (25 cells added, 0 moved, 63 nets rerouted):
+
+.. code-block:: text
+
+   SIGNOFF PASS holtite_dpd_dac_format: 32 passed; not applicable: antenna, levels   (faults 7 of 7, record 17 of 17)
+
 The flow to release 1.1's GDS took 87 minutes (synthesis 04:40, final database 06:06), more than run 9's 73, because a CI run shared the machine during the ECO sessions.
 Release 1.1's views, sign-off run and own checks then ran beside the ECO's copy, synthesis, sessions (28 minutes to its GDS), views and sign-off.
