@@ -248,3 +248,5 @@ The ECO's configuration gave SIGNOFF PASS too, with its frozen figures as in run
 
 The flow to release 1.1's GDS took 87 minutes (synthesis 04:40, final database 06:06), more than run 9's 73, because a CI run shared the machine during the ECO sessions.
 Release 1.1's views, sign-off run and own checks then ran beside the ECO's copy, synthesis, sessions (28 minutes to its GDS), views and sign-off.
+The ECO's own checks then passed on its layout: the scan shift through all 16 chains, the four-state simulation, the clock check with the skew schedule at SS and FF, the cell mix and the model cross-check at SS, TT and FF.
+``make signoff`` ended without a failure after 2 h 48 min (``real 168m20.589s``).

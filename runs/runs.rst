@@ -263,7 +263,7 @@ Clocks are ideal up to placement, so hold is not judged there. The rows from the
      - ``eco-dac-format.rst``
    * - run 10: release 1.1 and the ECO from a fresh clone
      - fa58e83
-     - GDS of both; sign-off PASS on release 1.1 (31 checks) and on the ECO (32 checks)
+     - GDS of both; sign-off PASS on release 1.1 (31 checks) and on the ECO (32 checks), every own check passed on both
      - +19.2 func, +1,608 shift
      - 0
      - +4.8 func (FF), +11.0 shift (FF)

@@ -56,7 +56,9 @@ The own checks run on the ECO'd layout too, and the ECO's configuration plants a
 On run C's layout and commit 1e402ac, `signoff run signoff/holtite_dpd_dac_format.toml --release`, which allows nothing open and compares the figures with `runs/signoff.csv`, gave SIGNOFF PASS with 32 checks.
 Run 10, a fresh clone of commit fa58e83 whose `make signoff` builds and signs off release 1.1 and beside it the ECO, gave SIGNOFF PASS with 31 checks on release 1.1, on a netlist and DEF identical to run 8's, and built the ECO's netlist and DEF identical to run C's (`runs/release.rst`).
 In run 10 the ECO's configuration then gave SIGNOFF PASS with 32 checks (frozen figures 25 cells added, 0 moved, 63 nets rerouted; faults 7 of 7; record 17 of 17).
-Release 1.2 is not released yet: the ECO's own checks in run 10, and `signoff run --release` on that clone's ECO, had not finished when this was written.
+Every own check passed on both layouts, and run 10's `make signoff` ended without a failure in 2 h 48 min.
+The commits after fa58e83 change only documents, the picture script, the CI and formal rules of `eco/dac_format/eco.mk` and the formal patch, none of which a stage of either layout reads.
+Release 1.2 is not released yet: `signoff run --release` on run 10's ECO had not finished when this was written.
 
 ## Release 1.1
 
