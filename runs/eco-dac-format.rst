@@ -120,7 +120,7 @@ The copy was then made again from all patches, and ``--only lock,design,bench,co
 ``make eco-signoff`` now builds the copy first, since ``eco-signoff`` depends on the copy's synthesis, and the fresh clone's run makes it from the committed patches.
 
 On commit 1e402ac, with the copy made from all patches, ``signoff run signoff/holtite_dpd_dac_format.toml -j 4 --release`` on run C's layout gave SIGNOFF PASS with 32 checks in 41 minutes (beside another run), ``record`` among them (17 of 17 figures within 2% of ``runs/signoff.csv``) and the faults again 7 of 7.
-This is not yet the release run, which is to follow a fresh clone's ``make signoff``.
+The release run itself followed a fresh clone's ``make signoff`` (run 10 in ``release.rst``), whose ECO'd netlist and DEF equal run C's byte for byte, and passed the same way on commit fa58e83.
 
 The ECO's own checks on run C's layout passed: the scan shift through all 16 chains (chain 4 with 622 flops and inversion 0), the four-state simulation, the clock check with the skew schedule at SS and FF on sign-off's extraction (skew 43.9 and 34.8 ps, insertion 337.6 and 219.3 ps, every offset within 9.9 ps of plan), the cell mix (hold buffers 5.06% of cell area, SLVT 2.00%), the view check and the model cross-check at SS, TT and FF.
 

@@ -250,3 +250,13 @@ The flow to release 1.1's GDS took 87 minutes (synthesis 04:40, final database 0
 Release 1.1's views, sign-off run and own checks then ran beside the ECO's copy, synthesis, sessions (28 minutes to its GDS), views and sign-off.
 The ECO's own checks then passed on its layout: the scan shift through all 16 chains, the four-state simulation, the clock check with the skew schedule at SS and FF, the cell mix and the model cross-check at SS, TT and FF.
 ``make signoff`` ended without a failure after 2 h 48 min (``real 168m20.589s``).
+
+On that clone, ``signoff run signoff/holtite_dpd_dac_format.toml -j 8 --release``, which allows nothing open, gave SIGNOFF PASS with 32 checks in 31 minutes:
+
+.. code-block:: text
+
+   PASS  faults       7 of 7 items passed, 865 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS holtite_dpd_dac_format: 32 passed; not applicable: antenna, levels
+
+Release 1.2 is run 10's ECO'd layout at commit fa58e83.

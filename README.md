@@ -58,7 +58,7 @@ Run 10, a fresh clone of commit fa58e83 whose `make signoff` builds and signs of
 In run 10 the ECO's configuration then gave SIGNOFF PASS with 32 checks (frozen figures 25 cells added, 0 moved, 63 nets rerouted; faults 7 of 7; record 17 of 17).
 Every own check passed on both layouts, and run 10's `make signoff` ended without a failure in 2 h 48 min.
 The commits after fa58e83 change only documents, the picture script, the CI and formal rules of `eco/dac_format/eco.mk` and the formal patch, none of which a stage of either layout reads.
-Release 1.2 is not released yet: `signoff run --release` on run 10's ECO had not finished when this was written.
+On run 10's clone (commit fa58e83), `signoff run signoff/holtite_dpd_dac_format.toml --release`, which allows nothing open, then gave SIGNOFF PASS with 32 checks (faults 7 of 7, record 17 of 17), so release 1.2 is run 10's ECO'd layout at commit fa58e83.
 
 ## Release 1.1
 
