@@ -353,3 +353,18 @@ On run G3's layout and commit 6fb05d4, ``signoff run signoff/holtite_dpd_fast_gr
 Run 12, a fresh clone of commit e96ac24 (the grade's views committed, its figures not yet recorded), builds all three configurations with ``make signoff`` (run record Releases).
 Its release 1.1 and release 1.2 netlists and DEFs equal run 10's byte for byte, and its grade netlist, DEF and swap list equal run G3's.
 Its grade branch stopped on a missing make rule for release 1.2's stitch list, fixed in commit 128a9c6, after which ``make grade-signoff`` on the same clone gave SIGNOFF PASS with 32 checks and passed every own check.
+
+Run 13, a fresh clone of commit 35c3024 beside the lock folder, built all three configurations with one ``make signoff`` (run record Releases).
+The grade's netlist, DEF and swap list again equal run G3's byte for byte, its 105 sign-off figures equal run G3's except the bench's run time, and every own check passed on its layout.
+On that clone, ``signoff run signoff/holtite_dpd_fast_grade.toml --release -j 8`` gave:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  frozen       6 of 6 items passed, 157 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       8 of 8 items passed, 725 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS holtite_dpd_fast_grade: 32 passed; not applicable: antenna, levels
+
+It took 25 minutes (18:52 to 19:17), with nothing else running, so release 1.3 is run 13's layout at commit 35c3024.

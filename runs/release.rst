@@ -30,13 +30,14 @@ Its layout was first built and signed off as ECO run C (run record ECO dac_forma
      - ECO run C, built again in run 10
      - ECO run C (``--release`` on commit 1e402ac), run 10 (``--release`` on commit fa58e83)
    * - 1.3, the 860 ps grade
-     - 6fb05d4
-     - grade run G3, built again in run 12
-     - grade run G3 (``--release`` on commit 6fb05d4), run 12 from a fresh clone of e96ac24
+     - 35c3024
+     - grade run G3, built again in runs 12 and 13
+     - grade run G3 (``--release`` on commit 6fb05d4), run 12 from a fresh clone of e96ac24, run 13 from a fresh clone of 35c3024 (``--release`` on commit 35c3024)
 
 Run 4 was signed off on a layout built in a second working tree at 6 threads, while the Makefile's default was 4.
-Every stage now runs at 8 threads, fixed in the Makefile, and the six runs below were built by ``make signoff`` from fresh clones, each with ``build/`` linked to an empty cache folder.
-They ran on a machine shared with other work, so their stage times are upper bounds.
+Every stage now runs at 8 threads, and the grade's at 4, fixed in the Makefile.
+The runs below, except run 11, were built by ``make signoff`` from fresh clones, each with ``build/`` linked to an empty cache folder.
+Runs 5 to 12 ran on a machine shared with other work, so their stage times are upper bounds.
 
 Run 5: run 4's flow from a clean clone
 --------------------------------------
@@ -381,8 +382,59 @@ That run rebuilt no layout, built the grade's views at 4 threads and gave:
 
 Every own check then passed on the grade's layout: the scan shift, the four-state simulation, the clock check at SS and FF, the cell mix (hold buffers 5.06%, SLVT 1,378 of 65,029 cells), the floorplan check, the view check, the model cross-check at SS, TT and FF and the worst paths by class, and ``make grade-signoff`` ended with status 0 after 84 minutes.
 So every configuration passed sign-off and every own check on run 12's layouts, but not in one ``make signoff``: the grade needed the rule fix and a second make call on the clone.
-A fresh clone of a commit with the fix, built by ``make signoff`` alone, has not yet been run.
+A fresh clone of a commit with the fix, built by ``make signoff`` alone, is run 13.
 A CI run (``.ci/run`` on a clean clone of f501c69, with an empty ``HOME``) passed beside run 12 in 21 min 51 s.
+
+
+Run 13: all three configurations from one make signoff
+------------------------------------------------------
+
+Run 13 is a fresh clone of commit 35c3024, with ``build/`` linked to an empty cache folder and the lock folder beside the clone, built by a single ``make signoff`` with nothing committed or changed after the clone.
+Nothing else ran on the machine.
+It started at 15:43 and wrote release 1.1's GDS at 17:06, the ECO's at 17:33 and the grade's at 17:40.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - against
+     - result
+   * - release 1.1 ``final.v``, ``final.def``
+     - run 10
+     - identical byte for byte
+   * - ECO ``final.v``, ``final.def``
+     - run 10
+     - identical byte for byte
+   * - grade ``final.v``, ``final.def``, swap list
+     - grade run G3
+     - identical byte for byte
+   * - sign-off figures of each configuration
+     - run 10 (releases 1.1 and 1.2), run G3 (grade)
+     - 100, 105 and 105 figures, equal except the bench's run time
+
+The three sign-off runs gave:
+
+.. code-block:: text
+
+   PASS  faults       10 of 10 items passed, 768 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS holtite_dpd: 31 passed; not applicable: frozen, antenna, levels
+
+   PASS  frozen       7 of 7 items passed, 179 s
+   PASS  faults       7 of 7 items passed, 750 s
+   SIGNOFF PASS holtite_dpd_dac_format: 32 passed; not applicable: antenna, levels
+
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       8 of 8 items passed, 805 s
+   SIGNOFF PASS holtite_dpd_fast_grade: 32 passed; not applicable: antenna, levels
+
+The lock check ran and passed in all three, so release 1.1 counts 31 checks and release 1.2 counts 32, one more than in run 12.
+Every own check passed on every layout: the scan shift, the four-state simulation, the clock check at SS and FF, the cell mix, the view check and the model cross-check at SS, TT and FF on each, the worst paths by class on release 1.1 and the grade, and the floorplan check on the grade.
+The cell mix read hold buffers at 5.07%, 5.06% and 5.06% of standard-cell area and SLVT at 1,298 of 65,004, 1,298 of 65,029 and 1,378 of 65,029 cells.
+``make signoff`` ended with status 0 at 18:51, after 3 h 7 min.
+
+On the same clone, ``signoff run signoff/holtite_dpd_fast_grade.toml --release -j 8`` then gave SIGNOFF PASS with 32 checks in 25 minutes (lock 3 of 3, frozen 6 of 6, goals 7 of 7, faults 8 of 8, record 17 of 17), so release 1.3 is run 13's layout at commit 35c3024.
+Run 13 is the first in which one ``make signoff`` from a fresh clone signed off all three configurations and passed every own check.
 
 
 The model cross-check fault of release 1.1
@@ -406,4 +458,4 @@ The clean copy passed at SS, TT and FF, and the damaged one failed at SS:
 
 The slacks at ``enc_tready`` equal those of the earlier trial on run 8's views.
 The run noted that its copies of the project lacked 38 built files of over 1 MB, because the project is over 3 GB, and each fault names the files that it reads.
-No whole sign-off run, and no run with ``--release``, has yet included this fault.
+Runs 12 and 13 included it in whole sign-off runs of release 1.1 (``faults 10 of 10``), and no run with ``--release`` of release 1.1 has yet included it.

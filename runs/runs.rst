@@ -338,3 +338,14 @@ Clocks are ideal up to placement, so hold is not judged there. The rows from the
      - 65,004, 65,029 and 65,029
      - 9,506, 9,510 and 9,510
      - ``release.rst``
+   * - run 13: all three from one ``make signoff`` on a fresh clone
+     - 35c3024
+     - GDS of all three; SIGNOFF PASS on each with the lock compared; every own check passed; ``--release`` on the grade SIGNOFF PASS (32 checks)
+     - +19.2 func (1.1), +10.6 func (grade)
+     - 0
+     - +4.8 func (FF), +11.0 shift (FF)
+     - 0
+     - 0 router markers, 0 from the deck
+     - 65,004, 65,029 and 65,029
+     - 9,506, 9,510 and 9,510
+     - ``release.rst``

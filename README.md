@@ -14,7 +14,7 @@ The picture shows release 1.1 as routed in run 8, with lanes 0 to 3 in red, oran
 
 Release 1.1's figures come from run 8, a fresh clone of commit 253d76a built by `make signoff` at the pinned 8 threads, and runs 6, 7, 9, 10 and 11 built the same layout.
 Release 1.2's come from ECO run C on run 8's database, whose netlist and DEF runs 10 and 11 built again.
-The grade's come from run G3 in the working build on run 11's release 1.2 (run record Speed grade at 860 ps), judged by `signoff run signoff/holtite_dpd_fast_grade.toml` and the own checks on its layout.
+The grade's come from run G3 in the working build on run 11's release 1.2 (run record Speed grade at 860 ps), judged by `signoff run signoff/holtite_dpd_fast_grade.toml` and the own checks on its layout. Run 13 built all three layouts again from a fresh clone, and every sign-off figure except the bench's run time equalled run 10's (releases 1.1 and 1.2) and run G3's.
 
 | target (statement of work) | limit | release 1.1, run 8 | release 1.2, ECO run C | 860 ps grade, run G3 | measured by |
 |---|---|---|---|---|---|
@@ -44,7 +44,7 @@ The RTL is frozen at commit 9971537 (specification, section RTL freeze), and `si
 - Release 1.1 is signed off: run 8 gave SIGNOFF PASS with 31 checks and every own check, and `--release` passed on commit 6dab354. Run 10, a fresh clone of fa58e83, passed again on the same netlist and DEF.
 - Release 1.2 adds CTRL.DAC_FORMAT (offset-binary DAC samples) as a functional ECO on release 1.1's routed database (`eco/dac_format/`). It is run 10's ECO'd layout at commit fa58e83, where `--release` gave SIGNOFF PASS with 32 checks.
 - Commit c3d716e made the core period an SDC variable (`CORE_PERIOD_PS`, 947 ps unless set) and made the ECO's routing step compare wires by shape. Run 11 rebuilt both releases from it with netlists, DEFs and databases identical to run 10's.
-- Release 1.3, the 860 ps speed grade, is a timing ECO on release 1.2's routed database (`eco/fast_grade/`): 80 cells of the LMS datapath and the core reset's release swap from LVT or RVT to SLVT in place. Run G3 gave SIGNOFF PASS with 32 checks and every own check passed on its layout. On that layout, `signoff run signoff/holtite_dpd_fast_grade.toml --release` gave SIGNOFF PASS with 32 checks at commit 6fb05d4, so release 1.3 is run G3's layout at that commit. Run 12, a fresh clone of commit e96ac24, built all three layouts again, identical to runs 10 and G3, and signed off releases 1.1 and 1.2 again. Its grade branch stopped on a missing make rule, fixed in commit 128a9c6, and `make grade-signoff` on the same clone then gave SIGNOFF PASS with 32 checks and passed every own check. A single `make signoff` from a fresh clone with the fix is still to be run (run record Releases).
+- Release 1.3, the 860 ps speed grade, is a timing ECO on release 1.2's routed database (`eco/fast_grade/`): 80 cells of the LMS datapath and the core reset's release swap from LVT or RVT to SLVT in place. It was first signed off as run G3 (`--release` at commit 6fb05d4). Run 13, a fresh clone of commit 35c3024, then built all three layouts with one `make signoff` in 3 h 7 min. It gave SIGNOFF PASS on each (31, 32 and 32 checks, the lock compared) and every own check passed, with the netlists and DEFs of releases 1.1 and 1.2 identical to run 10's and the grade's to run G3's. `signoff run signoff/holtite_dpd_fast_grade.toml --release` then gave SIGNOFF PASS with 32 checks on that clone, so release 1.3 is run 13's layout at commit 35c3024 (run record Releases).
 
 These known limits fail no check:
 
