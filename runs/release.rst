@@ -436,6 +436,12 @@ The cell mix read hold buffers at 5.07%, 5.06% and 5.06% of standard-cell area a
 On the same clone, ``signoff run signoff/holtite_dpd_fast_grade.toml --release -j 8`` then gave SIGNOFF PASS with 32 checks in 25 minutes (lock 3 of 3, frozen 6 of 6, goals 7 of 7, faults 8 of 8, record 17 of 17), so release 1.3 is run 13's layout at commit 35c3024.
 Run 13 is the first in which one ``make signoff`` from a fresh clone signed off all three configurations and passed every own check.
 
+The branches oversubscribed the 15 cores for about an hour.
+Release 1.1's views, sign-off (``-j 8``) and own checks ran from 17:06 to 18:02 at 8 threads, the ECO's stages, views, sign-off and own checks from 17:06 to 18:25 at 8, and the grade's from 17:33 to 18:51 at 4, so 16 threads were asked for from 17:06 and 20 from 17:33 to 18:02.
+The layouts and sign-off figures do not depend on it, since each stage's thread count is pinned and every figure equalled runs 10 and G3, but the run time does.
+Running release 1.1's views, sign-off and own checks at 3 threads while the other two branches run would keep the sum at 15.
+That change has not been made, because it changes the Makefile that run 13 built, and a new ``make signoff`` from a fresh clone would then have to show it again.
+
 
 The model cross-check fault of release 1.1
 ------------------------------------------

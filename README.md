@@ -83,6 +83,7 @@ Build results go to `build/`, which may be a link to a cache folder.
 `make signoff` builds release 1.1 to the GDS and its hand-off views, runs the full `signoff run`, the project's own checks and the worst paths by class, and beside them builds the ECO and then the grade, each with its views, sign-off run and own checks (`make eco-signoff`, `make grade-signoff`).
 Every stage of the releases runs at 8 threads and every stage of the grade at 4 (`eco/fast_grade/settings.mk`, which holds the grade's settings), so that a rebuild repeats the recorded layouts, and a stage reruns when the content of its inputs changes.
 Every step runs even when one before it failed.
+The three branches are not yet fitted to 15 cores: release 1.1's views and sign-off (8 threads) run beside the ECO's stages (8) and, from the ECO's GDS on, the grade's (4), so up to 20 threads are asked for at once (run record Releases, run 13).
 
 | target | checks |
 |---|---|
