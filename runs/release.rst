@@ -441,6 +441,7 @@ Release 1.1's views, sign-off (``-j 8``) and own checks ran from 17:06 to 18:02 
 The layouts and sign-off figures do not depend on it, since each stage's thread count is pinned and every figure equalled runs 10 and G3, but the run time does.
 Running release 1.1's views, sign-off and own checks at 3 threads while the other two branches run would keep the sum at 15.
 That change has not been made, because it changes the Makefile that run 13 built, and a new ``make signoff`` from a fresh clone would then have to show it again.
+A CI run (``.ci/run`` on a clean clone of d2454db, with an empty ``HOME``) passed after run 13 in 18 min 24 s.
 
 
 The model cross-check fault of release 1.1
