@@ -212,6 +212,8 @@ Every input, clock ports included, is driven by ``BUFx4_ASAP7_75t_R``.
 Setup uncertainty is 28 ps and hold uncertainty 8 ps on every clock.
 
 Paths between clocks are bounded by ``set_max_delay -ignore_clock_latency`` of one core period (947 ps) with no hold check, because every crossing passes a two-flop synchronizer or carries a word that a synchronized control signal qualifies.
+The encoder FIFO's words depend on this bound.
+A word and the Gray write pointer that shows it change at the same ``enc_clk`` edge, and the framer can take the word two ``core_clk`` edges after the pointer's first synchronizer flop has caught it, so the word has about two core periods to settle and the bound keeps its path well below that.
 
 Resets
 ------

@@ -151,13 +151,15 @@ The requester raises ``cfg_req`` with ``cfg_addr``, ``cfg_we`` and ``cfg_wdata``
 ``cfg_ack`` rises with ``cfg_rdata`` valid (zero for a write), ``cfg_req`` then falls, and ``cfg_ack`` falls after it.
 A new request may rise once ``cfg_ack`` is low.
 Every access is acknowledged within 24 ``cfg_clk`` cycles while both ``cfg`` and ``core`` are out of reset, because no access waits on the adapter.
-A request that is high while ``core`` or ``cfg`` is in reset is not acknowledged; it is served after both have left reset, if it is still held.
+A request that is high while ``core`` or ``cfg`` is in reset is not acknowledged.
+If it is still held once both have left reset, it is served then, even if the core carried it out before the reset, so a command held across a reset of ``cfg`` can act twice.
 
 Registers
 ---------
 
 Addresses are word addresses.
 Unlisted addresses read as zero and ignore writes.
+Bits outside the listed fields read as zero and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -186,12 +188,12 @@ Unlisted addresses read as zero and ignore writes.
      - STATUS
      - R, W1C
      - 0
-     - [0] RUN_BUSY, [1] COPY_PENDING, [2] MASTER_DIRTY, [3] DONE_OUTSTANDING, [6:4] RESULT, [8] UNDERRUN, [9] BUSY_ACCESS, [10] START_REFUSED, [11] COPY_REFUSED; bits 8 to 11 are sticky and cleared by writing 1
+     - [0] RUN_BUSY, [1] COPY_PENDING, [2] MASTER_DIRTY, [3] DONE_OUTSTANDING, [6:4] RESULT, [8] UNDERRUN, [9] BUSY_ACCESS, [10] START_REFUSED, [11] COPY_REFUSED; bits 8 to 11 are sticky and cleared by writing 1. COPY_PENDING is high from a copy's request until the lanes take its last word, and MASTER_DIRTY falls one core cycle later. In that cycle a COPY starts a new copy and a START is refused. RESULT reads 0 from an accepted START until the run's result.
    * - 0x005
      - OBS_DELAY
      - RW
      - 0
-     - [9:0] obs cycles from the synchronized trigger to the observation window
+     - [9:0] obs cycles from the synchronized trigger to the observation window, taken at an accepted START for both the window and the timeout
    * - 0x006
      - NORM
      - RW
@@ -216,7 +218,7 @@ Unlisted addresses read as zero and ignore writes.
      - MASTER_G0
      - RW
      - kept
-     - bin 0 to 63: [13:0] gain I, [27:14] gain Q; [31:28] read as zero
+     - bin 0 to 63: [13:0] gain I, [27:14] gain Q
    * - 0x140 to 0x17F
      - MASTER_G1
      - RW
@@ -265,6 +267,8 @@ Requests that meet
      - takes effect at the next frame start
    * - CTRL.AUTO_COPY written while a run is busy
      - the value in CTRL when the run's result is given decides whether a copy is requested
+   * - NORM or STEP.SHIFT written while a run is busy
+     - both are read for every LMS pair, so a write before the LMS applies to every pair and a write during the LMS applies from one pair on; each pair takes one value of each for both tables and for every part of its update (kz, the shift, its rounding and the saturation)
    * - CTRL.DAC_FORMAT written, during a frame or between frames
      - every bus value from core edge W + 1 on is in the new format, and the value after edge W is in the old one, where W is the core edge at which CTRL takes the write; counted from the ports, with E1 the first ``core_clk`` edge after the ``cfg_clk`` edge that samples ``cfg_req`` high, the values after E1 to E5 are in the old format, those from E7 on in the new one, and the value after E6 is in either; the eight samples of a cycle always switch together
    * - ABORT while no run is busy

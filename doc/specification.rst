@@ -50,6 +50,9 @@ The other clocks and every count of cycles in this document are the same at both
      - 10.0 ns
      - scan shift only
 
+``obs_clk`` may stop and restart at any time while ``obs_rst_n`` is high.
+A run whose done toggle does not arrive ends with result 3 (see Run).
+
 .. list-table:: Rates at each grade
    :header-rows: 1
 
@@ -205,7 +208,6 @@ Chip c therefore enters in cycle floor(3c/5).
 The framer starts a frame when a word is available, no copy holds the lanes (see Copy) and the previous frame's L cycles have ended.
 Back-to-back frames follow with no idle cycle.
 When the FIFO is empty at the moment a data chip needs a new word, the frame is cut: that chip and every later data chip of the current block are zero chips, the frame ends with that block (and its flush chips), the sticky underrun flag (STATUS.UNDERRUN) is set, and the remaining words of the cut frame, up to and including the one marked by ``enc_tlast``, are discarded as they arrive.
-A frame cut by a reset of ``enc`` ends in the same way.
 
 Resampler
 ~~~~~~~~~
@@ -282,8 +284,8 @@ Writes to CTRL.BYPASS are ignored while a run is busy.
 A run has these phases:
 
 1. Arm. The run waits for the next block start.
-2. Input capture. From the core cycle that carries the first sample of a block (frame cycle floor(1536 b / 5) of block b), 128 consecutive cycles of x (512 samples, x_cap(0) to x_cap(511), sample 4w + l in cycle w, lane l) are written to the two input capture macros. In the same first cycle a trigger toggle is sent to the obs domain.
-3. Observation capture. After the synchronized trigger, the obs side counts OBS_DELAY obs cycles and then captures 128 consecutive cycles of the observation bus (512 samples z_cap(0) to z_cap(511), sample 4w + l from word w, lane l). ``obs_valid`` must be high in each of the 128 cycles. The first cycle with ``obs_valid`` low ends the observation capture with a gap error. Either way a done toggle, with the error bit, returns to core.
+2. Input capture. From the core cycle that carries the first sample of a block (frame cycle floor(1536 b / 5) of block b), 128 consecutive cycles of x (512 samples, x_cap(0) to x_cap(511), sample 4w + l in cycle w, lane l) are written to the two input capture macros. The trigger to the obs domain toggles at the core edge that ends this first cycle.
+3. Observation capture. The obs side captures 128 consecutive cycles of the observation bus (512 samples z_cap(0) to z_cap(511), sample 4w + l from word w, lane l). Its first word is sampled at the (OBS_DELAY + 4)th ``obs_clk`` edge after the core edge that toggles the trigger, or at the (OBS_DELAY + 5)th when the trigger's synchronizer resolves one edge late. ``obs_valid`` must be high in each of the 128 cycles. The first cycle with ``obs_valid`` low ends the observation capture with a gap error. Either way a done toggle, with the error bit, returns to core. After a full window the done toggle leaves at the obs edge that writes the window's last word into the observation capture macro, so a run that ends with result 1 always used the whole window.
 4. Alignment and LMS, below.
 
 The run ends with a result in STATUS.RESULT:
@@ -359,7 +361,8 @@ With no frame running, the copy starts at once and a frame that becomes ready wa
 Master ownership
 ~~~~~~~~~~~~~~~~
 
-The adapter owns the master pair and the three capture macros from an accepted start until the run's result, and the master during a copy.
+The adapter owns the master pair and the three capture macros from an accepted start until the run's result.
+It also owns the master while STATUS.COPY_PENDING is high, which is from a copy's request until the lanes take its last word.
 A register access to an owned resource completes at once: a read returns zero, a write is dropped, and both set the sticky STATUS.BUSY_ACCESS.
 A register write to the master sets the master-dirty flag.
 
@@ -386,13 +389,13 @@ Each crossing's port stays closed after release until both ends have left reset.
      - effect
    * - ``core_rst_n``
      - 40 ns (4 cycles of ``cfg_clk``, the slowest clock that shares a crossing with core)
-     - all core logic and every crossing's core end; the FIFO's pointer sets on both sides; the enc side drops the rest of a frame that was being received (words up to and including the one marked by ``enc_tlast``); the obs capture ends; the register port's handshake, both ends. Registers return to their reset values and CTRL.BYPASS is set. Macro contents are kept. With CTRL.DAC_FORMAT set, the DAC bus reads 0x200 per sample after the first core edge of the reset and zero from the second.
+     - all core logic and every crossing's core end; the FIFO's pointer sets on both sides; the enc side drops the rest of a frame that was being received (words up to and including the one marked by ``enc_tlast``); the obs capture ends; the register port's handshake, both ends. Registers return to their reset values and CTRL.BYPASS is set. Macro contents are kept. ``dac_valid`` is low from the first core edge of the reset. With CTRL.DAC_FORMAT set, the DAC bus reads 0x200 per sample after the first core edge of the reset and zero from the second.
    * - ``enc_rst_n``
      - 4 enc cycles
-     - the FIFO, both pointer sets; a frame in progress is cut as for an underrun. ``enc_tready`` is low until both ends of the FIFO are out of reset.
+     - the FIFO, both pointer sets. A frame in progress is cut at the next data chip that needs a word. The cut frame sets STATUS.UNDERRUN, and the first word accepted after the reset starts a new frame. ``enc_tready`` is low until both ends of the FIFO are out of reset.
    * - ``obs_rst_n``
      - 4 obs cycles
-     - the obs capture, both ends of the trigger and done toggles; a run that waits for the observation ends with result 6.
+     - the obs capture, both ends of the trigger and done toggles. A run that waits for a block start or for the observation ends with result 6, and so does a run started before the crossing has reopened.
    * - ``cfg_rst_n``
      - 4 cfg cycles
      - the register port's handshake, both ends. Core registers are kept.

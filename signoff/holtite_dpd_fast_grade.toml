@@ -144,7 +144,7 @@ reason = "observation capture done, a toggle"
 [[crossing]]
 scheme = "qualified"
 from = ["u_enc_fifo.entry"]
-reason = "FIFO words, written at least two enc cycles before the synchronized write pointer shows them to the core side and not rewritten until the read pointer has passed them"
+reason = "FIFO words, which change at the enc edge that advances the Gray write pointer, so the framer can take a word two core edges after the pointer reaches the core side; the set_max_delay of one core period from enc to core keeps each word's path below those two core periods, and a word is not rewritten until the read pointer has passed it"
 
 [[crossing]]
 scheme = "qualified"
