@@ -176,6 +176,19 @@ model-cross-check: $(VIEWS)/views.done scripts/model_cross_check.tcl
 check-floorplan: $(BUILD)/place.odb
 	CHECK_DB=$(BUILD)/place.odb $(OPENROAD) scripts/check_floorplan.tcl
 
+# the same check on a copy of the placed database grown to about 60%, which must fail on utilization
+.PHONY: check-floorplan-fault
+GROWN_COPY := $(BUILD)/faults/grown_netlist
+check-floorplan-fault: $(BUILD)/place.odb tests/faults/grown_netlist.tcl
+	@rm -rf $(GROWN_COPY) && mkdir -p $(GROWN_COPY)
+	cp $(BUILD)/place.odb $(BUILD)/scan_chains.txt $(GROWN_COPY)/
+	FAULT_DB=$(GROWN_COPY)/place.odb $(OPENROAD) tests/faults/grown_netlist.tcl > $(GROWN_COPY)/fault.log 2>&1 || (tail -20 $(GROWN_COPY)/fault.log; exit 1)
+	@CHECK_DB=$(GROWN_COPY)/place.odb $(OPENROAD) scripts/check_floorplan.tcl > $(GROWN_COPY)/check.log 2>&1; status=$$?; \
+	  grep -h -E '^(fault|utilization|FAIL|check_floorplan)' $(GROWN_COPY)/fault.log $(GROWN_COPY)/check.log; \
+	  if [ $$status -eq 0 ] || ! grep -q '^FAIL utilization .*, more than 0.9 points from 52%' $(GROWN_COPY)/check.log; then \
+	    echo "check-floorplan-fault: the check did not fail on the grown copy's utilization"; exit 1; \
+	  fi
+
 picture: $(BUILD)/place.png
 final-picture: $(BUILD)/final.png
 
@@ -208,7 +221,7 @@ model-test:
 function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/$(TOP).function
 
-ci-place: place check-floorplan early
+ci-place: place check-floorplan check-floorplan-fault early
 
 # The views come before the sign-off run, which compares the committed views with the built ones and plants faults in
 # copies of them, and the own checks after it, since the clock check reads its extraction. The goals run in this

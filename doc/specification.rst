@@ -130,6 +130,10 @@ Floorplan
 
 The outline is a rectangle of width W and height H = W / 1.6, less a northeast notch 0.4 W wide and 0.45 H tall that holds the DAC serializer.
 W is set by 52% starting utilization over the notched core, counting the standard cells of the placed netlist with scan flip-flops and the 13 macros.
+The placed netlist is the synthesized netlist after scan insertion, as placement receives it.
+Cells that the tools add in layout (ties, port and repair buffers, the clock tree and hold buffers) are not counted, nor are taps, fill and decaps, but the cells of a functional ECO are.
+H is chosen in steps of 2.16 um (3.456 um in W), and near 52% one step moves the starting utilization by about 1.8 points.
+The starting utilization must lie within 0.9 points of 52%, half a step, so that the locked outline stays the step nearest to 52% for the netlist.
 The data flow runs from west to east and north around the notch.
 The encoder pins, the FIFO and the framer lie at the west edge, the resampler in the south middle with the two input capture macros between it and the lanes.
 Lanes 0 and 1 lie below the notch's south face and lanes 2 and 3 beside its west face, each with its two LUT macros against its logic and its DAC registers near its face.

@@ -41,13 +41,18 @@ if {$notch_x eq ""} {
 }
 puts [format "outline: W %.3f H %.3f, notch at (%.3f, %.3f)" $width $height $notch_x $notch_y]
 
-# utilization over the notched core, taps and fill left out
+# starting utilization over the notched core
+# Every cell that the tools add in layout carries the source type TIMING, and flow/cts_schedule.tcl creates the
+# buffers of the macro clock branches by name, so both are left out with taps, fill and decaps. A later database
+# then gives the placed netlist with any functional ECO, and only resizing moves the figure.
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set margin [um [$core xMin]]
 set core_area [expr {$core_area - ($width - $notch_x) * ($height - $notch_y)}]
 set cell_area 0.0
 set macro_area 0.0
+set added_area 0.0
+set added_cells 0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -55,13 +60,20 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
-  } elseif {[$master getType] ni {CORE_WELLTAP CORE_SPACER}} {
+  } elseif {[$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+    continue
+  } elseif {[$inst getSourceType] eq "TIMING" ||
+            ([string match BUF* [$master getName]] && [regexp {^macro_root_[0-9]+$|_stage_[0-9]+$} [$inst getName]])} {
+    set added_area [expr {$added_area + $area}]
+    incr added_cells
+  } else {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization [expr {($cell_area + $macro_area) / $core_area}]
-puts [format "utilization: %.1f%% (cells %.1f um2, macros %.1f um2, core %.1f um2)" [expr {100 * $utilization}] $cell_area $macro_area $core_area]
-if {$utilization > 0.70} { fail [format "utilization %.1f%% over 70%%" [expr {100 * $utilization}]] }
+set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
+puts [format "utilization: %.1f%% (placed netlist %.1f um2, macros %.1f um2, core %.1f um2), %d cells of %.1f um2 added in layout left out" \
+  $utilization $cell_area $macro_area $core_area $added_cells $added_area]
+if {abs($utilization - 52.0) > 0.9} { fail [format "utilization %.1f%%, more than 0.9 points from 52%%" $utilization] }
 
 # macros: inside the core, R0 or MY by role, every signal pin centred on an M4 track, halo clear of cells
 # macro signal pins are all on M4

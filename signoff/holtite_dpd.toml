@@ -157,6 +157,13 @@ says = "pins off the M4 tracks"
 needs = ["build/flow/place.odb", "build/flow/scan_chains.txt"]
 
 [[fault]]
+name = "grown_netlist"
+build = "openroad -no_init -exit -threads 1 tests/faults/grown_netlist.tcl"
+command = "MAKEFLAGS= make -o build/flow/place.odb BUILD=build/flow NUM_THREADS=1 check-floorplan"
+says = "more than 0.9 points from 52%"
+needs = ["build/flow/place.odb", "build/flow/scan_chains.txt"]
+
+[[fault]]
 name = "placed_scan_chain_cut"
 build = "FAULT_DB=build/flow/place.odb openroad -no_init -exit -threads 1 tests/faults/cut_scan_chain.tcl"
 command = "MAKEFLAGS= make -o build/flow/place.odb BUILD=build/flow NUM_THREADS=1 check-floorplan"

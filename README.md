@@ -27,7 +27,7 @@ The grade's come from run G3 in the working build on run 11's release 1.2 (run r
 | SLVT cells | <= 32% | 2.00% (1,298 of 65,004) | 2.00% (1,298 of 65,029) | 2.12% (1,378 of 65,029) | `make cell-mix` |
 | size | about 50,000 cells (sign-off allows 1.5 times the locked 100,000) | 54,736 synthesized at TAPS 6 (plan corrected to about 55,000) | 54,991 synthesized, 25 added to the layout | release 1.2's netlist with 80 cells swapped to SLVT, none added or moved | synthesis, sign-off |
 | outline | bounding box <= 26,874 um2 | 26,874 um2 (207.36 um by 129.60 um, notched) | unchanged (frozen) | unchanged (frozen) | sign-off goal |
-| starting utilization | 52% | 51.9% over the notched core | unchanged (frozen) | unchanged (frozen) | floorplan log |
+| starting utilization | 52% | 51.9% over the notched core | unchanged (frozen) | unchanged (frozen) | `make check-floorplan` |
 | static IR drop per rail | <= 3% | 1.63% VDD, 1.64% VSS | 1.63% VDD, 1.64% VSS | 1.79% VDD, 1.80% VSS | sign-off |
 | first chip at the resampler to first DAC sample | <= 16 cycles | 12 cycles | 12 cycles | 12 cycles | bench `+test=workload` |
 | DAC samples per 1,000 core cycles inside frames | >= 4,000 | 4,000 | 4,000 | 4,000 | bench `+test=workload` |
@@ -91,7 +91,7 @@ The three branches are not yet fitted to 15 cores: release 1.1's views and sign-
 | `make four-state` | four-state Icarus simulation of the synthesized netlist: no control output unknown after reset |
 | `make clock-check` | core skew and insertion delay, and every skew-schedule offset against plan, at SS and at FF |
 | `make cell-mix` | hold-buffer area against standard-cell area, and the share of SLVT cells |
-| `make check-floorplan` | starting utilization, keep-outs, pin sides, macro orientation and M4 track alignment, chains, routing layers |
+| `make check-floorplan` | starting utilization within 0.9 points of 52% (the placed netlist with scan flip-flops and the 13 macros over the notched core), keep-outs, pin sides, macro orientation and M4 track alignment, chains, routing layers; `make check-floorplan-fault`, part of `make ci`, shows it failing on a copy grown to about 60% |
 | `make views` | abstract against the technology and the netlist, every interface arc of the models against the block's timing at its corner, SPEF and SDC read back |
 | `make model-cross-check` | the whole routed block against each corner's model pair on the same plain port constraints, at every data input and output |
 | `make path-classes` | worst path of each timing class at SS (setup) and FF (hold) in both modes, failing when a class matches no path |
