@@ -873,6 +873,18 @@ module holtite_dpd_tb;
     u_pa.delay = 22;
   endtask
 
+  // gains and rotation drawn afresh, so that the observation differs from one run to the next
+  task automatic random_amplifier(input int delay);
+    int cos_value;
+    for (int i = 0; i < 48; i++) begin
+      u_pa.gain[i] = random_range(64, 255);
+    end
+    cos_value = random_range(-256, 256);
+    u_pa.cos_value = cos_value;
+    u_pa.sin_value = int'($sqrt(65536.0 - real'(cos_value * cos_value))) * (next_random() % 2 == 0 ? 1 : -1);
+    u_pa.delay = delay;
+  endtask
+
   task automatic read_capture_word(input logic [11:0] base, input int word, output logic [63:0] value);
     logic [31:0] low;
     logic [31:0] high;
@@ -942,6 +954,219 @@ module holtite_dpd_tb;
         fail($sformatf("%s: input capture B word %0d reads %h, model %h", label, checked[i], value,
                        capture_table[256 * subcase + 128 + checked[i]]));
       end
+    end
+  endtask
+
+  // LMS reference on captures held in the bench
+
+  localparam int LMS_LAST = 448;
+
+  int reference_x_i [0:511];
+  int reference_x_q [0:511];
+  int reference_z_i [0:511];
+  int reference_z_q [0:511];
+  logic [27:0] reference_start [0:127];
+  logic [27:0] reference_gain [0:127];
+  logic [27:0] master_seen [0:127];
+  logic [63:0] window_bus [0:127];
+
+  function automatic int saturate(input longint value, input int bits);
+    longint high;
+    high = (longint'(1) << (bits - 1)) - 1;
+    if (value > high) begin
+      return int'(high);
+    end
+    if (value < -high - 1) begin
+      return int'(-high - 1);
+    end
+    return int'(value);
+  endfunction
+
+  // a shift of zero adds nothing before the shift
+  function automatic longint round_shift(input longint value, input int shift);
+    if (shift == 0) begin
+      return value;
+    end
+    return (value + (longint'(1) << (shift - 1))) >>> shift;
+  endfunction
+
+  function automatic int magnitude(input int value_i, input int value_q);
+    int a;
+    int b;
+    a = value_i < 0 ? -value_i : value_i;
+    b = value_q < 0 ? -value_q : value_q;
+    return a > b ? a + (b >>> 1) : b + (a >>> 1);
+  endfunction
+
+  function automatic int sample_bin(input int sample_i, input int sample_q);
+    return (magnitude(sample_i, sample_q) >>> 5) > 63 ? 63 : magnitude(sample_i, sample_q) >>> 5;
+  endfunction
+
+  function automatic int gain_i(input logic [27:0] word);
+    return int'($signed(word[13:0]));
+  endfunction
+
+  function automatic int gain_q(input logic [27:0] word);
+    return int'($signed(word[27:14]));
+  endfunction
+
+  function automatic string gain_text(input logic [27:0] word);
+    return $sformatf("(%0d, %0d)", gain_i(word), gain_q(word));
+  endfunction
+
+  // one input capture word holds two consecutive samples
+  function automatic void input_samples(input int first, input logic [63:0] value);
+    reference_x_i[first] = int'($signed(value[11:0]));
+    reference_x_q[first] = int'($signed(value[23:12]));
+    reference_x_i[first + 1] = int'($signed(value[35:24]));
+    reference_x_q[first + 1] = int'($signed(value[47:36]));
+  endfunction
+
+  task automatic read_input_capture();
+    logic [63:0] value;
+    for (int w = 0; w <= LMS_LAST / 4; w++) begin
+      read_capture_word(CAPTURE_A, w, value);
+      input_samples(4 * w, value);
+      read_capture_word(CAPTURE_B, w, value);
+      input_samples(4 * w + 2, value);
+    end
+  endtask
+
+  function automatic void model_input_capture(input int subcase);
+    for (int w = 0; w < 128; w++) begin
+      input_samples(4 * w, capture_table[256 * subcase + w]);
+      input_samples(4 * w + 2, capture_table[256 * subcase + 128 + w]);
+    end
+  endfunction
+
+  // The window as the design sampled the bus, from obs edge first on. It is copied before any register access,
+  // because the amplifier model logs only the last 16384 obs edges, about 15 us.
+  function automatic void logged_observation(input longint first);
+    for (int w = 0; w < 128; w++) begin
+      window_bus[w] = u_pa.log_word[(first + w) % u_pa.LOG_DEPTH];
+      for (int lane = 0; lane < 4; lane++) begin
+        reference_z_i[4 * w + lane] = int'($signed(window_bus[w][16 * lane +: 8]));
+        reference_z_q[4 * w + lane] = int'($signed(window_bus[w][16 * lane + 8 +: 8]));
+      end
+    end
+  endfunction
+
+  // Both loops are kept rolled, because unrolled they put 4096 copies of the sum into each caller.
+  function automatic void reference_align(output int lag, output int metric);
+    lag = 0;
+    metric = -1;
+    for (int l = 0; l < 64; l++) begin
+      int r_i;
+      int r_q;
+      /*verilator unroll_disable*/
+      r_i = 0;
+      r_q = 0;
+      for (int n = 0; n < 64; n++) begin
+        int sx_i;
+        int sx_q;
+        int sz_i;
+        int sz_q;
+        /*verilator unroll_disable*/
+        sx_i = reference_x_i[n] < 0 ? -1 : 1;
+        sx_q = reference_x_q[n] < 0 ? -1 : 1;
+        sz_i = reference_z_i[n + l] < 0 ? -1 : 1;
+        sz_q = reference_z_q[n + l] < 0 ? -1 : 1;
+        r_i += sz_i * sx_i + sz_q * sx_q;
+        r_q += sz_q * sx_i - sz_i * sx_q;
+      end
+      if (magnitude(r_i, r_q) > metric) begin
+        metric = magnitude(r_i, r_q);
+        lag = l;
+      end
+    end
+  endfunction
+
+  // pairs 1 to 448 from reference_start, with first_shift up to pair switch_pair and second_shift after it
+  function automatic void reference_lms(input int lag, input logic [31:0] norm, input int first_shift,
+                                        input int second_shift, input int switch_pair);
+    longint k_i;
+    longint k_q;
+
+    k_i = longint'($signed(norm[15:0]));
+    k_q = longint'($signed(norm[31:16]));
+    for (int i = 0; i < 128; i++) begin
+      reference_gain[i] = reference_start[i];
+    end
+    for (int n = 1; n <= LMS_LAST; n++) begin
+      longint kz_i;
+      longint kz_q;
+      longint e_i;
+      longint e_q;
+      int shift;
+      shift = n <= switch_pair ? first_shift : second_shift;
+      kz_i = (k_i * reference_z_i[n + lag] - k_q * reference_z_q[n + lag] + 128) >>> 8;
+      kz_q = (k_i * reference_z_q[n + lag] + k_q * reference_z_i[n + lag] + 128) >>> 8;
+      e_i = saturate(reference_x_i[n] - kz_i, 14);
+      e_q = saturate(reference_x_q[n] - kz_q, 14);
+      for (int tap = 0; tap < 2; tap++) begin
+        longint x_i;
+        longint x_q;
+        int index;
+        int d_i;
+        int d_q;
+        x_i = reference_x_i[n - tap];
+        x_q = reference_x_q[n - tap];
+        d_i = saturate(round_shift(e_i * x_i + e_q * x_q, shift), 14);
+        d_q = saturate(round_shift(e_q * x_i - e_i * x_q, shift), 14);
+        index = 64 * tap + sample_bin(int'(x_i), int'(x_q));
+        reference_gain[index] = {14'(saturate(gain_q(reference_gain[index]) + d_q, 14)),
+                                 14'(saturate(gain_i(reference_gain[index]) + d_i, 14))};
+      end
+    end
+  endfunction
+
+  task automatic read_master();
+    logic [31:0] value;
+    for (int i = 0; i < 128; i++) begin
+      read_register(MASTER_G0 + 12'(i), value);
+      master_seen[i] = value[27:0];
+    end
+  endtask
+
+  function automatic int master_differences(output int first);
+    int wrong;
+    wrong = 0;
+    first = -1;
+    for (int i = 0; i < 128; i++) begin
+      if (master_seen[i] !== reference_gain[i]) begin
+        wrong++;
+        if (first < 0) begin
+          first = i;
+        end
+      end
+    end
+    return wrong;
+  endfunction
+
+  function automatic string table_bin(input int index);
+    return $sformatf("%s bin %0d", index < 64 ? "G0" : "G1", index % 64);
+  endfunction
+
+  // ALIGN and the master after a successful run, against the reference on the bench's captures
+  task automatic check_training(input logic [31:0] norm, input int shift, input string label);
+    logic [31:0] align_value;
+    int lag;
+    int metric;
+    int wrong;
+    int first;
+
+    reference_align(lag, metric);
+    read_register(ALIGN, align_value);
+    if (align_value[5:0] != 6'(lag) || align_value[15:8] != 8'(metric)) begin
+      fail($sformatf("%s: ALIGN lag %0d metric %0d, reference lag %0d metric %0d", label, align_value[5:0],
+                     align_value[15:8], lag, metric));
+    end
+    reference_lms(lag, norm, shift, shift, LMS_LAST);
+    read_master();
+    wrong = master_differences(first);
+    if (wrong > 0) begin
+      fail($sformatf("%s: %0d master words differ from the LMS at lag %0d, first %s reads %s, reference %s", label,
+                     wrong, lag, table_bin(first), gain_text(master_seen[first]), gain_text(reference_gain[first])));
     end
   endtask
 
@@ -1615,6 +1840,117 @@ module holtite_dpd_tb;
     clear_sticky();
     command(START);
     expect_status(RUN_BUSY | START_REFUSED | MASTER_DIRTY, START_REFUSED, "START in bypass");
+
+    step_changes();
+  endtask
+
+  // STEP written while the LMS runs may change the shift from any pair on, but each update uses one shift
+  localparam logic [31:0] STEP_NORM = 32'h0000_1000;
+  localparam int STEP_LATE_LEAD = 300;
+  localparam int STEP_PA_DELAY = 22;
+
+  task automatic step_written_in_lms(input int old_shift, input int new_shift, input int lead, input string label);
+    logic [31:0] value;
+    longint rise_obs;
+    int offset;
+    int result;
+    int lag;
+    int metric;
+    int matching;
+    int lowest_match;
+    int highest_match;
+    int nearest;
+    int nearest_wrong;
+    int first;
+    bit located;
+
+    write_register(STEP, 32'(old_shift));
+    clear_sticky();
+    command(START);
+    send_frame(3);
+    wait_rise(4000, label);
+    rise_obs = u_pa.obs_count;
+
+    // the first update sets MASTER_DIRTY, so the LMS has begun once it reads high
+    wait_status(MASTER_DIRTY, MASTER_DIRTY, 100, label, value);
+    if ((value & RUN_BUSY) == 0) begin
+      fail($sformatf("%s: the run ended before STEP was written", label));
+    end
+    core_cycles(lead);
+    write_register(STEP, 32'(new_shift));
+    wait_run_end(label, result);
+    if (result != RESULT_SUCCESS) begin
+      fail($sformatf("%s: RESULT %0d, expected %0d", label, result, RESULT_SUCCESS));
+      return;
+    end
+
+    locate_in_log(rise_obs, offset, located);
+    if (!located) begin
+      fail($sformatf("%s: observation capture does not match the driven observation stream", label));
+      return;
+    end
+    logged_observation(rise_obs + offset);
+    check_capture(0, label);
+    model_input_capture(0);
+    reference_align(lag, metric);
+    read_master();
+
+    // every switching pair n, from the whole LMS at the new shift (n = 0) to the whole LMS at the old one
+    matching = 0;
+    lowest_match = -1;
+    highest_match = -1;
+    nearest = 0;
+    nearest_wrong = 129;
+    for (int n = 0; n <= LMS_LAST; n++) begin
+      int wrong;
+      reference_lms(lag, STEP_NORM, old_shift, new_shift, n);
+      wrong = master_differences(first);
+      if (wrong == 0) begin
+        matching++;
+        highest_match = n;
+        if (lowest_match < 0) begin
+          lowest_match = n;
+        end
+      end
+      if (wrong < nearest_wrong) begin
+        nearest_wrong = wrong;
+        nearest = n;
+      end
+    end
+    if (matching == 0) begin
+      reference_lms(lag, STEP_NORM, old_shift, new_shift, nearest);
+      void'(master_differences(first));
+      fail($sformatf("%s: no pair n makes the master the LMS with SHIFT %0d up to n and %0d after; nearest n %0d %s",
+                     label, old_shift, new_shift, nearest,
+                     $sformatf("differs in %0d words, %s reads %s, loop %s", nearest_wrong, table_bin(first),
+                               gain_text(master_seen[first]), gain_text(reference_gain[first]))));
+    end else begin
+      note($sformatf("%s: master is the LMS with SHIFT %0d up to pair %0d (%0d to %0d match) and %0d after", label,
+                     old_shift, lowest_match, lowest_match, highest_match, new_shift));
+    end
+
+    for (int i = 0; i < 128; i++) begin
+      reference_start[i] = master_seen[i];
+    end
+    copy_and_wait({label, ": copy of the trained master"});
+  endtask
+
+  task automatic step_changes();
+    write_register(CTRL, ctrl_value(2, 1'b1, 1'b1));
+    for (int i = 0; i < 128; i++) begin
+      reference_start[i] = {14'(random_range(-8192, 8191)), 14'(random_range(-8192, 8191))};
+      write_register(MASTER_G0 + 12'(i), {4'd0, reference_start[i]});
+    end
+    copy_and_wait("copy of random gains");
+    write_register(CTRL, ctrl_value(2, 1'b1, 1'b0));
+    write_register(NORM, STEP_NORM);
+    write_register(OBS_DELAY, OBS_DELAY_SETTING);
+    random_amplifier(STEP_PA_DELAY);
+    step_written_in_lms(24, 16, 0, "STEP.SHIFT 24 to 16 in the LMS");
+    random_amplifier(STEP_PA_DELAY);
+    step_written_in_lms(27, 0, STEP_LATE_LEAD, "STEP.SHIFT 27 to 0 in the LMS");
+    wait_quiet(40, 4000);
+    next_run = u_dac.runs;
   endtask
 
   task automatic test_owned();
@@ -1701,8 +2037,32 @@ module holtite_dpd_tb;
     check_master(0, "master after the failed runs");
   endtask
 
-  task automatic test_obs_gap();
+  // the window's first obs edge, counted from dac_valid rising, found by matching obs capture words 16 to 19
+  // against the bus as the design sampled it
+  task automatic locate_in_log(input longint rise_obs, output int offset, output bit located);
     logic [63:0] captured [0:3];
+
+    for (int w = 0; w < 4; w++) begin
+      read_capture_word(CAPTURE_OBS, CHECK_FIRST_WORD + w, captured[w]);
+    end
+    located = 1'b0;
+    offset = 0;
+    for (longint c = rise_obs - 200; c < rise_obs + 400; c++) begin
+      bit same;
+      same = 1'b1;
+      for (int w = 0; w < 4; w++) begin
+        if (u_pa.log_word[(c + w) % u_pa.LOG_DEPTH] !== captured[w]) begin
+          same = 1'b0;
+        end
+      end
+      if (same && !located) begin
+        located = 1'b1;
+        offset = int'(c - CHECK_FIRST_WORD - rise_obs);
+      end
+    end
+  endtask
+
+  task automatic test_obs_gap();
     longint rise_obs;
     longint offset;
     int result;
@@ -1726,24 +2086,7 @@ module holtite_dpd_tb;
     if (result != RESULT_ALIGN) begin
       fail($sformatf("calibration run: RESULT %0d with ALIGN_MIN 255, expected %0d", result, RESULT_ALIGN));
     end
-    for (int w = 0; w < 4; w++) begin
-      read_capture_word(CAPTURE_OBS, CHECK_FIRST_WORD + w, captured[w]);
-    end
-    located = 1'b0;
-    found = 0;
-    for (longint c = rise_obs - 200; c < rise_obs + 400; c++) begin
-      bit same;
-      same = 1'b1;
-      for (int w = 0; w < 4; w++) begin
-        if (u_pa.log_word[(c + w) % u_pa.LOG_DEPTH] !== captured[w]) begin
-          same = 1'b0;
-        end
-      end
-      if (same && !located) begin
-        located = 1'b1;
-        found = int'(c - CHECK_FIRST_WORD - rise_obs);
-      end
-    end
+    locate_in_log(rise_obs, found, located);
     if (!located) begin
       fail("observation capture does not match the driven observation stream");
       return;
@@ -1778,6 +2121,130 @@ module holtite_dpd_tb;
       expect_status(MASTER_DIRTY | DONE_OUTSTANDING, 32'h0, "after a gap");
     end
     check_master(0, "master after the gaps");
+
+    stopped_observation();
+  endtask
+
+  // obs_clk stopped just after an obs edge near the end of the window, and restarted after the run. A run must
+  // then time out, or succeed on the whole window as it was on the bus. The stop moves one edge at a time from
+  // inside the window to the first success.
+  localparam int STOP_OBS_DELAY = 40;
+  localparam int STOP_PA_DELAY = 200;
+  localparam int STOP_FIRST_EDGE = 124;
+  localparam int STOP_LAST_EDGE = 140;
+  localparam real STOP_AFTER_EDGE = 0.1;
+  localparam logic [31:0] STOP_NORM = 32'h0000_1000;
+  localparam int STOP_SHIFT = 12;
+
+  task automatic stopped_observation();
+    logic [31:0] value;
+    logic [63:0] word;
+    longint rise_obs;
+    longint first;
+    int offset;
+    int result;
+    int timeouts;
+    int trained;
+    bit located;
+
+    write_register(OBS_DELAY, STOP_OBS_DELAY);
+    write_register(NORM, STOP_NORM);
+
+    // the input capture and the window position, from a run that cannot align
+    random_amplifier(STOP_PA_DELAY);
+    write_register(STEP, 32'h0000_FF00 | STOP_SHIFT);
+    clear_sticky();
+    command(START);
+    send_frame(0);
+    send_frame(1);
+    wait_rise(4000, "obs_clk stop calibration");
+    rise_obs = u_pa.obs_count;
+    wait_run_end("obs_clk stop calibration", result);
+    if (result != RESULT_ALIGN) begin
+      fail($sformatf("obs_clk stop calibration: RESULT %0d with ALIGN_MIN 255, expected %0d", result, RESULT_ALIGN));
+    end
+    locate_in_log(rise_obs, offset, located);
+    if (!located) begin
+      fail("obs_clk stop calibration: observation capture does not match the driven observation stream");
+      return;
+    end
+    note($sformatf("obs_clk stop: window starts %0d obs cycles after dac_valid rises", offset));
+    read_input_capture();
+    for (int i = 0; i < 128; i++) begin
+      reference_start[i] = masters[i];
+    end
+
+    // ALIGN_MIN 0, so that every complete window trains the master
+    write_register(STEP, STOP_SHIFT);
+    timeouts = 0;
+    trained = 0;
+    for (int stop = STOP_FIRST_EDGE; stop <= STOP_LAST_EDGE && trained == 0; stop++) begin
+      string label;
+      int wrong;
+      label = $sformatf("obs_clk stopped after window edge %0d", stop);
+      wait_quiet(20, 4000);
+      random_amplifier(STOP_PA_DELAY);
+      clear_sticky();
+      command(START);
+      send_frame(0);
+      send_frame(1);
+      wait_rise(4000, label);
+      first = u_pa.obs_count + offset;
+      if (u_pa.obs_count >= first + stop) begin
+        fail($sformatf("%s: placed too late", label));
+      end
+      while (u_pa.obs_count < first + stop) begin
+        @(negedge obs_clk);
+      end
+      @(posedge obs_clk);
+      #(STOP_AFTER_EDGE);
+      obs_running = 1'b0;
+      wait_run_end(label, result);
+      logged_observation(first);
+      note($sformatf("%s: RESULT %0d", label, result));
+
+      if (result == RESULT_TIMEOUT) begin
+        timeouts++;
+        expect_status(MASTER_DIRTY | DONE_OUTSTANDING, DONE_OUTSTANDING, {label, ": after the timeout"});
+        obs_running = 1'b1;
+        wait_status(DONE_OUTSTANDING, 32'h0, 100, {label, ": done after obs_clk restarts"}, value);
+      end else if (result == RESULT_SUCCESS) begin
+        trained++;
+        expect_status(MASTER_DIRTY | DONE_OUTSTANDING, MASTER_DIRTY, {label, ": after success"});
+
+        // The whole window against the bus, then the master trained on it. obs_clk stays stopped until then, so
+        // that a word written only after the restart is seen as missing.
+        wrong = 0;
+        for (int w = 0; w < 128; w++) begin
+          read_capture_word(CAPTURE_OBS, w, word);
+          if (word !== window_bus[w]) begin
+            wrong++;
+            if (wrong <= 3) begin
+              fail($sformatf("%s: RESULT %0d but obs capture word %0d reads %h, the bus carried %h", label, result, w,
+                             word, window_bus[w]));
+            end
+          end
+        end
+        if (wrong > 3) begin
+          fail($sformatf("%s: %0d obs capture words differ from the bus", label, wrong));
+        end
+        check_training(STOP_NORM, STOP_SHIFT, label);
+        obs_running = 1'b1;
+        for (int i = 0; i < 128; i++) begin
+          reference_start[i] = master_seen[i];
+        end
+        copy_and_wait({label, ": copy of the trained master"});
+      end else begin
+        obs_running = 1'b1;
+        fail($sformatf("%s: RESULT %0d, expected %0d or %0d", label, result, RESULT_TIMEOUT, RESULT_SUCCESS));
+        wait_status(DONE_OUTSTANDING, 32'h0, 100, {label, ": done after obs_clk restarts"}, value);
+      end
+    end
+    note($sformatf("obs_clk stop sweep: %0d timeouts before the first success", timeouts));
+    if (timeouts == 0 || trained == 0) begin
+      fail($sformatf("obs_clk stop sweep does not straddle the end of the window: %0d timeouts, %0d successes",
+                     timeouts, trained));
+    end
   endtask
 
   // enc reset with the FIFO holding 0, 1, 15 and 16 words of the next frame

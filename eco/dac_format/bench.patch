@@ -121,7 +121,7 @@
      $readmemh({folder, "words.hex"}, words);
      $readmemh({folder, "frames.hex"}, frames);
      $readmemh({folder, "dac.hex"}, expected);
-@@ -978,6 +991,246 @@
+@@ -1203,6 +1216,246 @@
      check_master_table(reference, label);
    endtask
  
@@ -368,7 +368,7 @@
    // runs
  
    task automatic test_regmap();
-@@ -1013,6 +1266,17 @@
+@@ -1238,6 +1491,17 @@
      expect_register(CTRL, 32'h1F, 32'h1E, "CTRL fields");
      write_register(CTRL, 32'h0B);
      expect_register(CTRL, 32'h1F, 32'h0B, "CTRL fields");
@@ -386,7 +386,7 @@
      write_register(CTRL, 32'h01);
      write_register(OBS_DELAY, 32'h3FF);
      expect_register(OBS_DELAY, 32'h3FF, 32'h3FF, "OBS_DELAY field");
-@@ -1127,6 +1391,7 @@
+@@ -1352,6 +1616,7 @@
  
      w1c_sweep();
      latency_sweep();
@@ -394,7 +394,7 @@
    endtask
  
    // one frame that runs dry at chip 128, with a STATUS access placed on a chosen core cycle after dac_valid rises
-@@ -1360,6 +1625,8 @@
+@@ -1585,6 +1850,8 @@
      join
      expect_run(4, 1, 4000, "frame ready during a copy");
      expect_status(COPY_PENDING | MASTER_DIRTY | COPY_REFUSED, 32'h0, "after a copy with no frame running");
@@ -403,7 +403,7 @@
    endtask
  
    task automatic adapt_once(input int frame, input int subcase, input string label);
-@@ -2194,6 +2461,7 @@
+@@ -2661,6 +2928,7 @@
  
      gray_core_resets(8, 9);
      test_scan_resets();
