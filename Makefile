@@ -204,9 +204,9 @@ $(BUILD)/final.png: $(BUILD)/final.odb scripts/layout_picture.tcl scripts/layout
 early: $(BUILD)/place.odb
 	signoff run signoff/$(TOP).toml -j $(NUM_THREADS) --out $(EARLY_OUT) --early $(BUILD)/place.odb
 
-# continuous integration: the model's self-checks, the bench with its mutants and coverage, then the flow through global
-# placement, the floorplan check and the early sign-off
-ci: model-test formal eco-formal function eco-function grade-function ci-place
+# continuous integration: the model's self-checks and proofs, the released copy's bench with its mutants and coverage,
+# then the flow through global placement, the floorplan check and the early sign-off
+ci: model-test formal eco-formal fix-function ci-place
 
 # proofs of the crossing reset handshake: safety, a bound on reopening, and a defined state after reset;
 # then four mutants of the draw proved equivalent to the design
@@ -223,14 +223,12 @@ function:
 
 ci-place: place check-floorplan check-floorplan-fault early
 
-# The views come before the sign-off run, which compares the committed views with the built ones and plants faults in
-# copies of them, and the own checks after it, since the clock check reads its extraction. The goals run in this
-# order, each one after any failure before it. The dac_format ECO on release 1.1's layout runs beside them with its
-# own sign-off and checks, since it needs only release 1.1's final database, and the speed grade starts as soon as
-# the ECO's final database is written, at its own thread count. A stamp is written under a name of its own process,
-# because every branch checks the release's stamps.
-signoff: $(BUILD)/final.gds
-	$(MAKE) -j3 -k release-signoff eco-signoff grade-signoff
+# The released layout is the adapter fix on the speed grade, on the dac_format ECO, on release 1.1's routed database.
+# Each layout of the chain is built in turn, then the fix's views, sign-off runs and own checks
+# (eco/adapter_fix/eco.mk). The sign-off of each earlier layout stays callable on its own (release-signoff,
+# eco-signoff, grade-signoff).
+signoff: $(BUILD)/final.gds $(ECO_FLOW)/final.gds $(GRADE_FLOW)/final.gds
+	$(MAKE) -k fix-signoff
 
 release-signoff:
 	$(MAKE) -j1 -k views signoff-run own-checks path-classes
@@ -251,9 +249,12 @@ ifneq ($(BUILD),build/eco/dac_format/flow)
 include eco/dac_format/eco.mk
 endif
 
-# The speed grade starts from the ECO's final database, so its rules follow the ECO's.
+# The speed grade starts from the ECO's final database, and the adapter fix from the grade's, so their rules follow.
 ifneq ($(BUILD),build/eco/dac_format/flow)
 ifneq ($(BUILD),build/eco/fast_grade/flow)
 include eco/fast_grade/eco.mk
+ifneq ($(BUILD),build/eco/adapter_fix/flow)
+include eco/adapter_fix/eco.mk
+endif
 endif
 endif

@@ -1,11 +1,13 @@
 source flow/setup.tcl
 source eco/dac_format/eco_common.tcl
-set prefix grade_
+
+# A later ECO repairs hold with this script too, under a prefix of its own and without swaps.
+set prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "grade_"}]
 set build $::env(BUILD)
 set mode $::env(GRADE_MODE)
 set input $::env(GRADE_INPUT)
 set output $::env(GRADE_OUTPUT)
-set label grade_$mode
+set label [string trimright $prefix _]_$mode
 set reports $build/reports
 file mkdir $reports
 set started [clock seconds]
@@ -57,7 +59,7 @@ proc hold_through {names} {
 # Setup is repaired in functional mode by the threshold-voltage swaps that swaps.tcl chose. An SL cell has the
 # footprint and pin shapes of its L twin, so no cell moves and every wire stays.
 set swapped {}
-if {$mode eq "func"} {
+if {$mode eq "func" && [info exists ::env(GRADE_SWAPS)]} {
   set handle [open $::env(GRADE_SWAPS)]
   while {[gets $handle line] >= 0} {
     lassign $line name from to
