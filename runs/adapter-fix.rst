@@ -55,3 +55,36 @@ The twelve runs took 14.6 s together at 0.947 ns and 16.2 s at 0.860 ns.
 What the checks leave out: a saturating STEP write early in the LMS matches a range of switching pairs and can hide the fault, which is why 27 to 0 is written late, and at 0.947 ns it misses by one LSB on release 1.2.
 The STEP check relies on MASTER_DIRTY rising with the first update.
 The stop sweep runs at one obs phase, so the case in which the trigger synchronizer resolves one edge late is not exercised, and a NORM write during the LMS is not checked.
+
+Trial on release 1.1
+--------------------
+
+A first trial ran the edit on release 1.1's routed database at 947 ps, at 4 threads in a scratch folder, with the new registers hung on the clock leaves of the registers that they feed.
+Eight of the 19 fed registers share one leaf of the LMS clock, so that leaf went from 12 sinks to 28, and the leaf of the LMS correlation adder's launching register took four more.
+The worst path of the block, the correlation adder into ``product_sum_8[3][27]``, lost 3.4 ps, from +19.2 to +15.8 ps in the flow's timing, all of it in a later launch clock.
+dac_format's repair session then stopped on ``RSZ-3009`` (``insert_buffer failed on drvr_pin 'eco_fix_step_7_4/QN'``), because it holds every cell but the ECO's, and the new flop's scan output feeds a cell of the start.
+
+Two changes followed, and the trial was stopped.
+The new registers hang on three new leaf buffers, copies of the leaf buffers of the step and mask registers, each on its original's parent net, so no leaf of the start takes load.
+Hold is repaired by the grade's session (``eco/fast_grade/eco_timing.tcl``), which frees the nets of failing endpoints alone and leaves every cell free, and which now takes ``ECO_PREFIX`` and runs without swaps when none are given.
+
+Run F1 on the grade
+-------------------
+
+Run F1 built release 1.4 in the working build from the grade's routed database of the same build, at 12 threads and 860 ps, at commit 3175a70.
+
+.. code-block:: text
+
+   eco_func: func setup at SS before 10.6 ps
+   eco_func: 82 cells added by the edit, 39 of them scan flops
+   eco: 153 cells added, 159 fillers removed, 130 nets touched
+   eco_fix_func: func hold at FF before -17.5 ps
+   eco_fix_func: 9 hold buffers added
+   eco_fix_func: func setup at SS after 10.8 ps
+   eco_fix_func: func hold at FF after 1.0 ps
+   eco_fix_shift: 0 hold buffers added
+   eco_fix_shift: shift hold at FF after 1.0 ps
+
+The 153 cells of the first routing session include 71 fill cells in the gaps that the new cells left.
+With the new leaves, the worst setup path at 860 ps keeps its slack (+10.6 ps before, +10.8 ps after, flow figures).
+The new flops joined core chains 0 to 6, which now hold 626 or 627 flops against 621 and 622 for chains 7 to 11, and the done register joined the obs chain.

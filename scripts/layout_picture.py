@@ -15,7 +15,7 @@ units = [
     ("aligner", r"^u_adapter\.alignment", 0x911eb4),
     ("adapter", r"^u_adapter", 0xf032e6),
     ("fifo", r"^u_enc_fifo", 0xa9a9a9),
-    ("eco", r"^eco_fmt_", 0x000000),
+    ("eco", r"^eco_f(mt|ix)_", 0x000000),
     ("other", r"", 0x808080),
 ]
 
