@@ -160,14 +160,12 @@ place_near $sent_inverter [inst_center $sent]
 lappend new_flops $sent
 puts "eco_func: done toggle leaves through [$sent getName] into [$leaving_inst getName]/$leaving_pin"
 
-# Each new flop follows a flop of its own domain in the shortest chain that passes within 20 um, so that the core
-# chains stay balanced, or else the nearest flop of any chain. Its scan input takes the net at the successor's pin,
-# so that a hold buffer of the hop stays in front of it.
+# Each new flop follows the nearest flop of the shortest chain of its own domain, the nearest such chain on a tie,
+# so that the chains of a domain stay within one flop of each other as the floorplan check requires. Its scan
+# input takes the net at the successor's pin, so that a hold buffer of the hop stays in front of it.
 proc chain_place {chains flop domain} {
   lassign [inst_center $flop] x y
-  set reach [ord::microns_to_dbu 20]
   set best ""
-  set nearest ""
   dict for {chain entry} $chains {
     if {[dict get $entry domain] ne $domain} continue
     set flops [dict get $entry flops]
@@ -179,14 +177,12 @@ proc chain_place {chains flop domain} {
       if {$closest eq "" || $distance < [lindex $closest 0]} { set closest [list $distance $chain $position $name] }
       incr position
     }
-    if {$nearest eq "" || [lindex $closest 0] < [lindex $nearest 0]} { set nearest $closest }
-    if {[lindex $closest 0] > $reach} continue
     set length [llength $flops]
     if {$best eq "" || $length < [lindex $best 0] || ($length == [lindex $best 0] && [lindex $closest 0] < [lindex $best 1 0])} {
       set best [list $length $closest]
     }
   }
-  return [lrange [expr {$best eq "" ? $nearest : [lindex $best 1]}] 1 end]
+  return [lrange [lindex $best 1] 1 end]
 }
 
 set chains [read_chains $start/scan_chains.txt]
