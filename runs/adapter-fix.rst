@@ -88,3 +88,29 @@ Run F1 built release 1.4 in the working build from the grade's routed database o
 The 153 cells of the first routing session include 71 fill cells in the gaps that the new cells left.
 With the new leaves, the worst setup path at 860 ps keeps its slack (+10.6 ps before, +10.8 ps after, flow figures).
 The new flops joined core chains 0 to 6, which now hold 626 or 627 flops against 621 and 622 for chains 7 to 11, and the done register joined the obs chain.
+
+Run F1: views, sign-off and own checks
+--------------------------------------
+
+``make fix-views`` wrote and read back every view, and its view check and clock check at SS and FF passed.
+Both configurations were then run with ``--record`` in the working build, at 860 ps (``-j 8``) and at 947 ps (``-j 4``), beside the own checks at 3 threads.
+At 860 ps every check passed except one goal, among them equiv, rtl, gatesim (24 of 24), bench (19 of 19), mutants, coverage, frozen (7 of 7), slack (45 of 45), crossings (18 of 18, the done register named ``eco_fix_done_sent``), lvs, drc, power and ir:
+
+.. code-block:: text
+
+   FAIL  goals        6 of 7 items passed, 0 s
+           fail nets_rerouted: 245 (at most 229)
+
+The router moved 97 neighbouring nets around the 148 nets that the edit and the nine hold buffers changed, where the goal allowed 50.
+The goal for the next run allows 150, because the balanced stitching runs scan wires to chains farther off.
+
+Of the own checks, the scan shift, the four-state simulation, the cell mix (hold buffers 5.06%, SLVT 2.12%, 1,381 of 65,120 cells), the model cross-check at SS, TT and FF and the path classes passed.
+The floorplan check measured 52.0% starting utilization and failed on the scan chains:
+
+.. code-block:: text
+
+   utilization: 52.0% (placed netlist 8548.0 um2, macros 2173.6 um2, core 20599.6 um2), 10240 cells of 978.8 um2 added in layout left out
+   FAIL scan: core chains from 621 to 627 flops
+
+The stitching of the new flops now takes the shortest chain of the domain (commit 1c7edb7), which on the edit alone gives core chains of 624 and 625 flops, and the layout is to be built again with it.
+F1's views are not committed, and the faults and record of its two sign-off runs had not finished when this record was written.

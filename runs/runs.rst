@@ -349,3 +349,25 @@ Clocks are ideal up to placement, so hold is not judged there. The rows from the
      - 65,004, 65,029 and 65,029
      - 9,506, 9,510 and 9,510
      - ``release.rst``
+   * - adapter fix trial on release 1.1, working build
+     - working tree ahead of 3175a70
+     - edit routed at 947 ps; repair stopped on RSZ-3009, trial stopped
+     - +15.8 func (flow figure, after the edit)
+     - 0
+     - -7.3 func (FF), before repair
+     - 0
+     - not run
+     - not counted
+     - not measured
+     - ``adapter-fix.rst``
+   * - adapter fix run F1 on the grade, working build
+     - 3175a70
+     - release 1.4 GDS and views; at 860 ps every sign-off check passed but the goal nets_rerouted (245, at most 229); floorplan check failed on core chains of 621 to 627 flops
+     - +10.8 func (flow figure)
+     - 0
+     - +1.0 func and shift (FF), flow figures
+     - 0
+     - sign-off's routing and DRC checks passed
+     - 65,120
+     - not measured
+     - ``adapter-fix.rst``
