@@ -114,3 +114,21 @@ The floorplan check measured 52.0% starting utilization and failed on the scan c
 
 The stitching of the new flops now takes the shortest chain of the domain (commit 1c7edb7), which on the edit alone gives core chains of 624 and 625 flops, and the layout is to be built again with it.
 F1's views are not committed, and the faults and record of its two sign-off runs had not finished when this record was written.
+
+Run F2 on the grade, with balanced stitching
+--------------------------------------------
+
+Run F2 started the fix again from the grade's routed database of run F1's build, copied with its dates into a second build folder, on a fresh clone of commit 1c7edb7 at 12 threads, while F1's sign-off runs used the other cores.
+The edit gave core chains of 624 and 625 flops, and its first routing session took 45.5 minutes beside them.
+
+.. code-block:: text
+
+   eco_func: 82 cells added by the edit, 39 of them scan flops
+   eco: 153 cells added, 159 fillers removed, 130 nets touched
+   eco_fix_func: func setup at SS before 11.0 ps
+   eco_fix_func: func hold at FF before -11.8 ps
+   eco_fix_func: 3 hold buffers added
+   eco_fix_func: func setup at SS after 11.0 ps
+   eco_fix_func: func hold at FF after 0.9 ps
+
+The routing of the three hold buffers, the shift-mode session and the final stage had not finished when the session's runs were stopped, so F2 has no views, sign-off or own checks yet.

@@ -43,7 +43,7 @@ The bench passes its 12 runs in each, at 860 ps for the grade, with 99.1% of lin
 The RTL is frozen at commit 9971537 (specification, section RTL freeze), and `signoff/pending` is empty.
 Each later release is an ECO on the routed database of the one before it, and only release 1.4 is offered.
 
-- Release 1.4 mends two faults of the adapter as the functional ECO `adapter_fix` on release 1.3's routed database (`eco/adapter_fix/`, run record ECO adapter_fix). The observation capture's done toggle left one obs edge before the window's last word was written, so a run whose `obs_clk` stopped in between reported result 1 on a stale word, and a STEP write during the LMS gave up to two updates the rounding of one shift and the shift of another. The bench checks both cases, and both runs fail on release 1.3's RTL.
+- Release 1.4 mends two faults of the adapter as the functional ECO `adapter_fix` on release 1.3's routed database (`eco/adapter_fix/`, run record ECO adapter_fix). The observation capture's done toggle left one obs edge before the window's last word was written, so a run whose `obs_clk` stopped in between reported result 1 on a stale word, and a STEP write during the LMS gave up to two updates the rounding of one shift and the shift of another. The bench checks both cases, and both of its runs that do so fail on the RTL of releases 1.2 and 1.3.
 - Release 1.4 is not yet signed off. Its first layout, run F1 in the working build at commit 3175a70, failed the floorplan check, because the new scan flip-flops left core chains of 621 to 627 flops where one flop of difference is allowed. Commit 1c7edb7 stitches each new flop into the shortest chain of its domain, and the layout is to be built again from the grade with it. Then a fresh clone's `make signoff` is to sign off release 1.4 and its views are to be committed. The F1 sign-off runs at 860 and 947 ps are given in the run record ECO adapter_fix.
 - Releases 1.1 (947 ps), 1.2 (CTRL.DAC_FORMAT, 947 ps) and 1.3 (860 ps) are withdrawn, because their RTL carries both faults. Their layouts are the steps under release 1.4, built by the same make rules. Their configurations and sign-off targets (`make release-signoff`, `make eco-signoff`, `make grade-signoff`) are kept outside `make signoff` and CI. They were last signed off together at commit 35c3024 (run 13). At later commits the bench of their configurations carries the two checks of the fix, which their RTL fails.
 
@@ -52,6 +52,8 @@ These known limits fail no check:
 - Release 1.1's shift-mode ECO session reroutes every signal wire, because kept wires left 250 router markers that three trials did not clear. The grade routes only the nets of cells that it adds, and adds none.
 - Every figure through an SRAM macro is an estimate, because the macros have typical views only.
 - Mutants 2, 4, 92 and 103 survive the bench of release 1.4 and are proved equivalent to the design (`make formal`, `make eco-formal`), and mutant 16 is caught by the formal check of the handshake.
+
+The run records Releases, ECO dac_format, Speed grade at 860 ps and ECO adapter_fix give the runs and commits of each release.
 
 ## Hand-off views
 
