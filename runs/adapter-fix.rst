@@ -113,7 +113,11 @@ The floorplan check measured 52.0% starting utilization and failed on the scan c
    FAIL scan: core chains from 621 to 627 flops
 
 The stitching of the new flops now takes the shortest chain of the domain (commit 1c7edb7), which on the edit alone gives core chains of 624 and 625 flops, and the layout is to be built again with it.
-F1's views are not committed, and the faults and record of its two sign-off runs had not finished when this record was written.
+Both sign-off runs ended with SIGNOFF FAIL.
+At 860 ps 29 checks passed and goals and faults failed: seven of the nine faults were caught, and the two planted in the floorplan check (``fix_macro_off_track``, ``fix_grown_netlist``) could not be judged, because the check already fails on F1's clean layout.
+At 947 ps 28 checks passed and only the same goal failed.
+The runs wrote F1's figures to ``runs/signoff.csv`` for both configurations (setup +10.8 ps, hold +1.0 ps and 83.3 mW at 860 ps, setup +97.8 ps and 76.2 mW at 947 ps), the reference for the next run's record check until a passing run records its own.
+F1's views are not committed.
 
 Run F2 on the grade, with balanced stitching
 --------------------------------------------

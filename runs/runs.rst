@@ -362,10 +362,10 @@ Clocks are ideal up to placement, so hold is not judged there. The rows from the
      - ``adapter-fix.rst``
    * - adapter fix run F1 on the grade, working build
      - 3175a70
-     - release 1.4 GDS and views; at 860 ps every sign-off check passed but the goal nets_rerouted (245, at most 229); floorplan check failed on core chains of 621 to 627 flops
-     - +10.8 func (flow figure)
+     - release 1.4 GDS and views; SIGNOFF FAIL at 860 ps (goal nets_rerouted 245, at most 229, and the two floorplan faults unjudged) and at 947 ps (the same goal); floorplan check failed on core chains of 621 to 627 flops
+     - +10.8 (sign-off, 860 ps)
      - 0
-     - +1.0 func and shift (FF), flow figures
+     - +1.0 (sign-off)
      - 0
      - sign-off's routing and DRC checks passed
      - 65,120
