@@ -223,13 +223,6 @@ function:
 
 ci-place: place check-floorplan check-floorplan-fault early
 
-# The released layout is the adapter fix on the speed grade, on the dac_format ECO, on release 1.1's routed database.
-# Each layout of the chain is built in turn, then the fix's views, sign-off runs and own checks
-# (eco/adapter_fix/eco.mk). The sign-off of each earlier layout stays callable on its own (release-signoff,
-# eco-signoff, grade-signoff).
-signoff: $(BUILD)/final.gds $(ECO_FLOW)/final.gds $(GRADE_FLOW)/final.gds
-	$(MAKE) -k fix-signoff
-
 release-signoff:
 	$(MAKE) -j1 -k views signoff-run own-checks path-classes
 
@@ -258,3 +251,11 @@ include eco/adapter_fix/eco.mk
 endif
 endif
 endif
+
+# The released layout is the adapter fix on the speed grade, on the dac_format ECO, on release 1.1's routed database.
+# Each layout of the chain is built in turn, then the fix's views, sign-off runs and own checks
+# (eco/adapter_fix/eco.mk). The sign-off of each earlier layout stays callable on its own (release-signoff,
+# eco-signoff, grade-signoff). The rule stands after the includes, because make expands prerequisites where it reads
+# them, and the layouts' folders are named in the ECOs' rules.
+signoff: $(BUILD)/final.gds $(ECO_FLOW)/final.gds $(GRADE_FLOW)/final.gds
+	$(MAKE) -k fix-signoff
