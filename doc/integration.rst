@@ -422,9 +422,9 @@ Its ports, pins, pin order, outline, supply and the placement of every cell of r
 The ECO adds 39 scan flip-flops, 40 logic cells, three clock leaf buffers and its repair buffers in filler sites. The leaf buffers hang on the parents of existing LMS leaves, so no existing leaf carries more load.
 
 Two sign-off configurations judge the layout, one at 860 ps with the grade's limits and one at 947 ps with the release limits, so that the top may run it at either period.
-Its views are written by ``make fix-views`` into ``build/eco/adapter_fix/flow/views/`` with the SDC at 860 ps, and the abstract and timing models are to be committed in ``views/adapter_fix/`` with its sign-off.
+Its views are written by ``make fix-views`` into ``build/eco/adapter_fix/flow/views/`` with the SDC at 860 ps, and the abstract and timing models are committed in ``views/adapter_fix/``.
 
-In the views of run F1, the fix's first layout (run record ECO adapter_fix), the timing models differ from the grade's by at most 2.51 ps, at the setup and hold of ``cfg_addr[11]`` at SS.
+In the views of run F2 (run record ECO adapter_fix), the timing models differ from the grade's by at most 1.02 ps, in the clock insertion of ``core_clk`` at SS, and no data arc moved by more than 0.60 ps.
 The table lists every group of ports in which some table entry moved by 0.05 ps or more.
 
 .. include:: integration_fix_change.inc

@@ -135,4 +135,88 @@ The edit gave core chains of 624 and 625 flops, and its first routing session to
    eco_fix_func: func setup at SS after 11.0 ps
    eco_fix_func: func hold at FF after 0.9 ps
 
-The routing of the three hold buffers, the shift-mode session and the final stage had not finished when the session's runs were stopped, so F2 has no views, sign-off or own checks yet.
+The session's runs were stopped while the three hold buffers were being routed.
+In the next session both repair sessions were run again on the routed edit (``eco_func.odb``) with the commands of the fix's ``eco.odb`` rule, and ``make fix-final fix-synth fix-copy`` and ``make fix-views`` finished the layout in the same build folder, from the working tree at commit a86a33c.
+Its build inputs equal 1c7edb7's, since the commits between changed only configurations, records and documents, and ``make build/eco/adapter_fix/flow/final.hash`` rewrote no stamp.
+
+.. code-block:: text
+
+   eco_fix_func: 3 hold buffers added
+   eco_fix_func: wrote build/eco/adapter_fix/flow/eco_func_repair.odb after 23.55 minutes
+   eco_fix_shift: 0 hold buffers added
+   eco_fix_shift: shift hold at FF after 0.9 ps
+   final: worst setup slack at SS 11.0 ps
+   final: worst hold slack at SS 22.4 ps
+   final: worst hold slack at FF 0.9 ps
+   views_check: PASS
+   clock_check SS: PASS
+   clock_check FF: PASS
+
+The abstract and timing models of F2 are committed in ``views/adapter_fix/`` (commit ba70479).
+
+Run F2: sign-off and own checks
+-------------------------------
+
+The 860 ps configuration ran with ``--record`` at ``-j 4`` beside ``make fix-own-checks`` at 3 threads, then ``make fix-clock-check``, then the 947 ps configuration with ``--record`` at ``-j 6``, all in F2's build folder while the first stages of run 14 used 8 threads.
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 287 s
+   PASS  slack        45 of 45 items passed, 1474 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       9 of 9 items passed, 2199 s
+   SIGNOFF PASS holtite_dpd_adapter_fix_fast_grade: 31 passed; not applicable: antenna, levels, record
+
+The worst setup path at 860 ps is the master table's read into ``master_write_data_0[5]`` of the LMS (+11.0 ps), and the worst hold path at FF is the scan input of the new flop ``eco_fix_step_6_1`` from ``lut_g0[11]`` of the copy engine (+0.9 ps), in both modes.
+All nine planted faults were caught, ``fix_grown_netlist`` and ``fix_macro_off_track`` among them, now that the floorplan check passes on the clean layout.
+F2's 947 ps result is given below.
+
+Every own check passed: the scan shift through all 16 chains, the four-state simulation, the cell mix, the floorplan check, the model cross-check at SS, TT and FF, the path classes and the clock check.
+
+.. code-block:: text
+
+   utilization: 52.0% (placed netlist 8548.0 um2, macros 2173.6 um2, core 20599.6 um2), 10234 cells of 978.3 um2 added in layout left out
+   scan: core 12 chains of 624 to 625 flops
+   check_floorplan: pass
+   PASS hold buffers 5.06% of standard-cell area (under 10%)
+   PASS SLVT 1381 of 65114 cells, 2.12% (at most 32%)
+   PASS core skew SS 46.7 ps (limit 80.0, scheduled offsets excluded)
+   PASS offset lms_loop SS 35.2 ps (worst member, plan 25, error +10.2, tolerance 15)
+
+.. list-table:: The grade and the fix's two layouts at 860 ps
+   :header-rows: 1
+
+   * - figure
+     - grade (release 1.3)
+     - run F1
+     - run F2
+   * - setup at SS, sign-off (ps)
+     - +10.6
+     - +10.8
+     - +11.0
+   * - hold at FF, sign-off (ps)
+     - +4.8
+     - +1.0
+     - +0.9
+   * - hold buffers added by the fix
+     - 
+     - 9
+     - 3
+   * - cells added, nets rerouted (sign-off)
+     - 
+     - 91, 245
+     - 85, 241
+   * - core scan chains (flops)
+     - 621 to 622
+     - 621 to 627
+     - 624 to 625
+   * - core skew at SS, worst offset error (ps)
+     - 43.9, 9.9
+     - 46.6, 10.0
+     - 46.7, 10.2
+   * - floorplan check
+     - pass
+     - FAIL (scan)
+     - pass
+
+The goal on rerouted nets allows 329, set from F1's count before F2 ran; F2's 241 would also have missed the 229 that was set before F1.

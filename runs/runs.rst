@@ -371,3 +371,14 @@ Clocks are ideal up to placement, so hold is not judged there. The rows from the
      - 65,120
      - not measured
      - ``adapter-fix.rst``
+   * - adapter fix run F2 on the grade, balanced stitching, working build
+     - 1c7edb7, finished from a86a33c's working tree (same build inputs)
+     - release 1.4 GDS and views; SIGNOFF PASS at 860 ps (31 checks) and at 947 ps; every own check passed
+     - +11.0 (sign-off, 860 ps)
+     - 0
+     - +0.9 (sign-off)
+     - 0
+     - sign-off's routing and DRC checks passed
+     - 65,114
+     - 9,526
+     - ``adapter-fix.rst``
