@@ -169,7 +169,7 @@ The 860 ps configuration ran with ``--record`` at ``-j 4`` beside ``make fix-own
 
 The worst setup path at 860 ps is the master table's read into ``master_write_data_0[5]`` of the LMS (+11.0 ps), and the worst hold path at FF is the scan input of the new flop ``eco_fix_step_6_1`` from ``lut_g0[11]`` of the copy engine (+0.9 ps), in both modes.
 All nine planted faults were caught, ``fix_grown_netlist`` and ``fix_macro_off_track`` among them, now that the floorplan check passes on the clean layout.
-F2's 947 ps result is given below.
+At 947 ps the run gave SIGNOFF PASS with 29 checks passed (no faults are listed in that configuration), setup +98.0 ps on the same path, the same hold, 1.64% IR drop and 76.2 mW.
 
 Every own check passed: the scan shift through all 16 chains, the four-state simulation, the cell mix, the floorplan check, the model cross-check at SS, TT and FF, the path classes and the clock check.
 
@@ -220,3 +220,20 @@ Every own check passed: the scan shift through all 16 chains, the four-state sim
      - pass
 
 The goal on rerouted nets allows 329, set from F1's count before F2 ran; F2's 241 would also have missed the 229 that was set before F1.
+
+Run 14: make signoff on a fresh clone
+-------------------------------------
+
+Run 14 cloned commit a86a33c into an empty folder beside the lock, with ``build/`` linked to an empty cache folder, and started ``make signoff`` while run F2 was being finished.
+It built release 1.1 to its GDS in 3 h 53 min, with setup +19.2 ps in the final stage as in run 13, and then stopped:
+
+.. code-block:: text
+
+   stream: wrote build/flow/final.gds
+   make: *** No rule to make target '/final.gds', needed by 'signoff'.  Stop.
+
+The ``signoff`` rule stood ahead of the includes that set ``ECO_FLOW`` and ``GRADE_FLOW``, and make expands a rule's prerequisites where it reads the rule, so the ECO's and the grade's GDS were named as ``/final.gds``.
+CI does not call ``make signoff``, and the rule had moved ahead of the includes with the fix's Makefile changes (commit 3175a70).
+Commit 3120d16 moves the rule after the includes.
+The clone was then brought to commit 52af455, which adds F2's views and records and changes no stage's inputs, and ``make signoff`` was run again in it.
+Release 1.1's DEF and netlist from run 14 equal those in F2's build folder byte for byte, and the stamps kept that layout, so the run went on with the dac_format ECO.

@@ -382,3 +382,14 @@ Clocks are ideal up to placement, so hold is not judged there. The rows from the
      - 65,114
      - 9,526
      - ``adapter-fix.rst``
+   * - run 14: ``make signoff`` on a fresh clone
+     - a86a33c, then 52af455 after the Makefile fix (same build inputs)
+     - release 1.1 GDS, DEF and netlist equal to F2's; stopped on the ``signoff`` rule's prerequisites, then continued with the ECOs
+     - +19.2 func (1.1, flow figure)
+     - 0
+     - +5.7 func (FF, flow figure)
+     - 0
+     - not judged yet
+     - not counted
+     - not measured
+     - ``adapter-fix.rst``
