@@ -13,7 +13,7 @@ The picture shows release 1.4 as routed in run F2, with lanes 0 to 3 in red, ora
 ## Targets
 
 The figures are release 1.4's from run F2, judged by `signoff run signoff/holtite_dpd_adapter_fix_fast_grade.toml` (860 ps) and `signoff run signoff/holtite_dpd_adapter_fix.toml` (947 ps), both SIGNOFF PASS, and by the own checks on its layout (run record ECO adapter_fix).
-Run F2 built the fix in a working build on the grade's routed database, from a fresh clone of commit 1c7edb7, whose build inputs equal those of every later commit.
+Run F2 built the fix in a working build, on the grade's routed database of run F1's build, from the build inputs of commit 1c7edb7, which every later commit keeps.
 
 | target (statement of work) | limit | release 1.4 at 860 ps | release 1.4 at 947 ps | measured by |
 |---|---|---|---|---|
