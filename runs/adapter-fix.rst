@@ -237,3 +237,23 @@ CI does not call ``make signoff``, and the rule had moved ahead of the includes 
 Commit 3120d16 moves the rule after the includes.
 The clone was then brought to commit 52af455, which adds F2's views and records and changes no stage's inputs, and ``make signoff`` was run again in it.
 Release 1.1's DEF and netlist from run 14 equal those in F2's build folder byte for byte, and the stamps kept that layout, so the run went on with the dac_format ECO.
+
+Open faults
+-----------
+
+After F2, the patched RTL of release 1.4 was read for other crossings that announce data not yet written and other register fields that one computation reads at more than one point.
+Two were found, by reading only. Neither has a bench check yet, and neither is mended in release 1.4.
+
+CTRL.BYPASS is read twice for one run.
+``regs.sv`` refuses a START on the live bit, while the framer takes its own copy at each frame start and passes it along with the samples, and ``adapter_control.sv`` begins the capture at the next block start whatever that copy holds.
+Clearing BYPASS during block 0 of a frame and writing START then captures block 1 of the same frame, which is still sent with G0 = 4096 and G1 = 0, and the LMS updates the master as if the lanes had applied it.
+No single value of BYPASS gives that result: with 1 the START is refused, and with 0 the captured block passes through the tables.
+A mend is to begin the capture only at a block start of a frame sent without bypass, which takes the resampler's bypass bit to the adapter.
+
+The observation capture macro is written after a run's result.
+``regs.sv`` gives the adapter the capture macros only while a run is busy, but after a timeout or an abort the obs side captures on until its done toggle returns (STATUS.DONE_OUTSTANDING).
+With OBS_DELAY 1023 and ABORT written in the observation phase, the obs side writes words 0 to 127 about 1,027 obs cycles later, and register reads of CAPTURE_OBS in that time are accepted and can meet a write to the same row of the two-clock macro.
+The behavioural model orders the two, so the bench cannot see the meeting, and the interface's table of requests that meet has no row for it.
+A mend is to refuse CAPTURE_OBS accesses while a done toggle is outstanding, as while a run is busy.
+
+Every other crossing (encoder FIFO, register port, trigger with the held delay, done with its error bit, crossing resets) and every other register field that the datapaths read (MOD, PILOTS, DAC_FORMAT, OBS_DELAY, NORM, STEP.SHIFT, ALIGN_MIN, AUTO_COPY) was found to take one value for each computation or to have its data written before it is announced.

@@ -45,6 +45,11 @@ Each later release is an ECO on the routed database of the one before it, and on
 - Release 1.4 gave SIGNOFF PASS at both periods and passed every own check in run F2, in a working build. A fresh clone's `make signoff` (run 14, started at commit a86a33c) has not yet finished. It built release 1.1 and then stopped on a fault of the Makefile, whose `signoff` rule named the ECO layouts' folders before they were defined. After the fix (commit 3120d16) `make signoff` continued in the same clone from release 1.1's layout.
 - Releases 1.1 (947 ps), 1.2 (CTRL.DAC_FORMAT, 947 ps) and 1.3 (860 ps) are withdrawn, because their RTL carries both faults. Their layouts are the steps under release 1.4, built by the same make rules. Their configurations and sign-off targets (`make release-signoff`, `make eco-signoff`, `make grade-signoff`) are kept outside `make signoff` and CI. They were last signed off together at commit 35c3024 (run 13). At later commits the bench of their configurations carries the two checks of the fix, which their RTL fails.
 
+Two further faults of the same kinds were found by reading release 1.4's RTL after run F2, and are neither mended nor reproduced in simulation yet (run record ECO adapter_fix, section Open faults):
+
+- A START accepted just after CTRL.BYPASS is cleared in the middle of a frame captures the next block start of that frame, which is still sent in bypass, because the refusal reads the live bit and the frame its own copy. The LMS then trains the master on the amplifier's response to unpredistorted samples and reports result 1.
+- After a run ends on a timeout or an abort, the obs side may still write the observation capture macro while STATUS.DONE_OUTSTANDING is high, but register reads of CAPTURE_OBS are accepted from the result on, so a read can meet an obs-clock write of the same row. The interface does not give the outcome.
+
 These known limits fail no check:
 
 - Release 1.1's shift-mode ECO session reroutes every signal wire, because kept wires left 250 router markers that three trials did not clear. The grade adds no cell, and the fix routes the nets of the cells that it adds and the neighbouring wires that the router moves around them.
