@@ -237,6 +237,8 @@ CI does not call ``make signoff``, and the rule had moved ahead of the includes 
 Commit 3120d16 moves the rule after the includes.
 The clone was then brought to commit 52af455, which adds F2's views and records and changes no stage's inputs, and ``make signoff`` was run again in it.
 Release 1.1's DEF and netlist from run 14 equal those in F2's build folder byte for byte, and the stamps kept that layout, so the run went on with the dac_format ECO.
+The dac_format ECO and the grade followed in 68 minutes together, and their DEFs and netlists also equal F2's byte for byte.
+At this commit run 14 is building the fix, and its views and sign-off runs are still to come.
 
 Open faults
 -----------

@@ -384,7 +384,7 @@ Clocks are ideal up to placement, so hold is not judged there. The rows from the
      - ``adapter-fix.rst``
    * - run 14: ``make signoff`` on a fresh clone
      - a86a33c, then 52af455 after the Makefile fix (same build inputs)
-     - release 1.1 GDS, DEF and netlist equal to F2's; stopped on the ``signoff`` rule's prerequisites, then continued with the ECOs
+     - release 1.1 GDS; stopped on the ``signoff`` rule's prerequisites, then continued with the ECOs; DEFs and netlists of release 1.1, the dac_format ECO and the grade equal to F2's; building the fix
      - +19.2 func (1.1, flow figure)
      - 0
      - +5.7 func (FF, flow figure)

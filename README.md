@@ -42,7 +42,7 @@ The RTL is frozen at commit 9971537 (specification, section RTL freeze), and `si
 Each later release is an ECO on the routed database of the one before it, and only release 1.4 is offered.
 
 - Release 1.4 mends two faults of the adapter as the functional ECO `adapter_fix` on release 1.3's routed database (`eco/adapter_fix/`, run record ECO adapter_fix). The observation capture's done toggle left one obs edge before the window's last word was written, so a run whose `obs_clk` stopped in between reported result 1 on a stale word, and a STEP write during the LMS gave up to two updates the rounding of one shift and the shift of another. The bench checks both cases, and both of its runs that do so fail on the RTL of releases 1.2 and 1.3.
-- Release 1.4 gave SIGNOFF PASS at both periods and passed every own check in run F2, in a working build. A fresh clone's `make signoff` (run 14, started at commit a86a33c) has not yet finished. It built release 1.1 and then stopped on a fault of the Makefile, whose `signoff` rule named the ECO layouts' folders before they were defined. After the fix (commit 3120d16) `make signoff` continued in the same clone from release 1.1's layout.
+- Release 1.4 gave SIGNOFF PASS at both periods and passed every own check in run F2, in a working build. A fresh clone's `make signoff` (run 14, started at commit a86a33c) has not yet finished. It built release 1.1 and then stopped on a fault of the Makefile, whose `signoff` rule named the ECO layouts' folders before they were defined. After the fix (commit 3120d16) `make signoff` continued in the same clone from release 1.1's layout, and its DEFs and netlists of release 1.1, the dac_format ECO and the grade equal run F2's byte for byte.
 - Releases 1.1 (947 ps), 1.2 (CTRL.DAC_FORMAT, 947 ps) and 1.3 (860 ps) are withdrawn, because their RTL carries both faults. Their layouts are the steps under release 1.4, built by the same make rules. Their configurations and sign-off targets (`make release-signoff`, `make eco-signoff`, `make grade-signoff`) are kept outside `make signoff` and CI. They were last signed off together at commit 35c3024 (run 13). At later commits the bench of their configurations carries the two checks of the fix, which their RTL fails.
 
 Two further faults of the same kinds were found by reading release 1.4's RTL after run F2, and are neither mended nor reproduced in simulation yet (run record ECO adapter_fix, section Open faults):
