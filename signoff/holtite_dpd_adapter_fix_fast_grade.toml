@@ -16,13 +16,13 @@ gds = "$build/final.gds"
 start = "build/eco/fast_grade/flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["eco_fix_*"]
-reason = "the fix's own cells, all named eco_fix_: two register stages with their inverters in front of the LMS shift and overflow mask registers, on three new clock leaf buffers, the done register of the observation capture with its clear gate and inverter, the repair buffers and the fill of the gaps"
+reason = "the fix's own cells, all named eco_fix_: two register stages with their inverters in front of the LMS shift and overflow mask registers, on three new clock leaf buffers, the done register of the observation capture with its clear gate and inverter, the gate of the block start that arms a run, the two gates that keep CAPTURE_OBS refused while a done toggle is outstanding, the repair buffers and the fill of the gaps"
 
-# Goals from the edit list, written before the first run of the fix on the grade. The edit adds 82 cells, three of
-# them clock leaf buffers, and touches 131 nets, the scan connections and the leaves' parent nets among them. Repair
-# may add up to 24 buffers, two nets each. Run F1 rerouted 245 nets, 97 of them neighbours moved by the router
-# around 148 changed nets; the balanced stitching after it runs scan wires to chains farther off, so up to 150
-# neighbours are allowed. No cell of the start changes size or place.
+# Goals from the edit list. The edit adds 85 cells, three of them clock leaf buffers, and touches 139 nets, the scan
+# connections and the leaves' parent nets among them. Repair may add up to 24 buffers, two nets each. Run F1
+# rerouted 245 nets, 97 of them neighbours moved by the router around 148 changed nets; the balanced stitching after
+# it runs scan wires to chains farther off, so up to 150 neighbours are allowed. No cell of the start changes size or
+# place.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -33,11 +33,11 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 106
+max = 109
 
 [[goal]]
 figure = "nets_rerouted"
-max = 329
+max = 337
 
 [power]
 sources.VDD = [["M8", 21.6, 126.96], ["M8", 64.8, 126.96], ["M8", 108.0, 126.96], ["M8", 21.6, 116.16], ["M8", 64.8, 116.16], ["M8", 108.0, 116.16], ["M8", 21.6, 105.36], ["M8", 64.8, 105.36], ["M8", 108.0, 105.36], ["M8", 21.6, 94.56], ["M8", 64.8, 94.56], ["M8", 108.0, 94.56], ["M8", 21.6, 83.76], ["M8", 64.8, 83.76], ["M8", 108.0, 83.76], ["M8", 21.6, 72.96], ["M8", 64.8, 72.96], ["M8", 108.0, 72.96], ["M8", 21.6, 62.16], ["M8", 64.8, 62.16], ["M8", 108.0, 62.16], ["M8", 151.2, 62.16], ["M8", 194.4, 62.16], ["M8", 21.6, 51.36], ["M8", 64.8, 51.36], ["M8", 108.0, 51.36], ["M8", 151.2, 51.36], ["M8", 194.4, 51.36], ["M8", 21.6, 40.56], ["M8", 64.8, 40.56], ["M8", 108.0, 40.56], ["M8", 151.2, 40.56], ["M8", 194.4, 40.56], ["M8", 21.6, 29.76], ["M8", 64.8, 29.76], ["M8", 108.0, 29.76], ["M8", 151.2, 29.76], ["M8", 194.4, 29.76], ["M8", 21.6, 18.96], ["M8", 64.8, 18.96], ["M8", 108.0, 18.96], ["M8", 151.2, 18.96], ["M8", 194.4, 18.96], ["M8", 21.6, 8.16], ["M8", 64.8, 8.16], ["M8", 108.0, 8.16], ["M8", 151.2, 8.16], ["M8", 194.4, 8.16]]

@@ -1544,6 +1544,178 @@ module holtite_dpd_tb;
     expect_slots(400, 20000, label);
   endtask
 
+  // captured block located on the DAC bus
+
+  localparam int PLACED_WORDS = 4;
+
+  task automatic read_placed_capture();
+    logic [63:0] value;
+    for (int w = 0; w < PLACED_WORDS; w++) begin
+      read_capture_word(CAPTURE_A, w, value);
+      input_samples(4 * w, value);
+      read_capture_word(CAPTURE_B, w, value);
+      input_samples(4 * w + 2, value);
+    end
+  endtask
+
+  // DAC sample m of the capture, through the lane gains of master table table_index or in bypass
+  function automatic logic [19:0] predistorted(input int m, input int table_index, input bit bypass);
+    logic [27:0] g0;
+    logic [27:0] g1;
+    longint y_i;
+    longint y_q;
+
+    if (bypass) begin
+      g0 = 28'd4096;
+      g1 = '0;
+    end else begin
+      g0 = masters[128 * table_index + sample_bin(reference_x_i[m], reference_x_q[m])];
+      g1 = masters[128 * table_index + 64 + sample_bin(reference_x_i[m - 1], reference_x_q[m - 1])];
+    end
+    y_i = longint'(reference_x_i[m]) * gain_i(g0) - longint'(reference_x_q[m]) * gain_q(g0) +
+          longint'(reference_x_i[m - 1]) * gain_i(g1) - longint'(reference_x_q[m - 1]) * gain_q(g1);
+    y_q = longint'(reference_x_i[m]) * gain_q(g0) + longint'(reference_x_q[m]) * gain_i(g0) +
+          longint'(reference_x_i[m - 1]) * gain_q(g1) + longint'(reference_x_q[m - 1]) * gain_i(g1);
+    return {10'(saturate((y_q + 8192) >>> 14, 10)), 10'(saturate((y_i + 8192) >>> 14, 10))};
+  endfunction
+
+  function automatic logic [19:0] dac_sample(input int position, input int m);
+    logic [79:0] seen;
+    seen = u_dac.samples[(position + m / 4) % u_dac.SAMPLES];
+    return {seen[40 + 10 * (m % 4) +: 10], seen[10 * (m % 4) +: 10]};
+  endfunction
+
+  // Sample 0 is left out, because its x(m - 1) lies before the capture.
+  function automatic int placed_differences(input int position, input int table_index, input bit bypass,
+                                            output int first);
+    int wrong;
+    wrong = 0;
+    first = -1;
+    for (int m = 1; m < 4 * PLACED_WORDS; m++) begin
+      if (dac_sample(position, m) !== predistorted(m, table_index, bypass)) begin
+        wrong++;
+        if (first < 0) begin
+          first = m;
+        end
+      end
+    end
+    return wrong;
+  endfunction
+
+  function automatic string placed_text(input int position, input int m, input int table_index);
+    logic [19:0] seen;
+    logic [19:0] lut;
+    logic [19:0] bypassed;
+    seen = dac_sample(position, m);
+    lut = predistorted(m, table_index, 1'b0);
+    bypassed = predistorted(m, table_index, 1'b1);
+    return $sformatf("capture cycle %0d lane %0d dac (%0d, %0d), predistorted (%0d, %0d), bypassed (%0d, %0d)",
+                     m / 4, m % 4, $signed(seen[9:0]), $signed(seen[19:10]), $signed(lut[9:0]), $signed(lut[19:10]),
+                     $signed(bypassed[9:0]), $signed(bypassed[19:10]));
+  endfunction
+
+  // first cycle of the run that carries the capture on the DAC bus, -1 if none; bypassed tells which output
+  function automatic int placed_cycle(input int run, input int table_index, output bit bypassed);
+    int first;
+    bypassed = 1'b0;
+    for (int n = 0; n + PLACED_WORDS <= u_dac.run_length[run % u_dac.RUNS]; n++) begin
+      if (placed_differences(u_dac.run_start[run % u_dac.RUNS] + n, table_index, 1'b0, first) == 0) begin
+        return n;
+      end
+      if (placed_differences(u_dac.run_start[run % u_dac.RUNS] + n, table_index, 1'b1, first) == 0) begin
+        bypassed = 1'b1;
+        return n;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic string placed_where(input bit bypassed, input int frame, input int cycle);
+    string output_kind;
+    int block;
+    output_kind = "predistorted";
+    if (bypassed) begin
+      output_kind = "bypassed";
+    end
+    block = (5 * cycle + 1535) / 1536;
+    if ((1536 * block) / 5 == cycle) begin
+      return $sformatf("the capture is the %s output of frame %0d block %0d", output_kind, frame, block);
+    end
+    return $sformatf("the capture is the %s output of frame %0d cycle %0d, not a block start", output_kind, frame, cycle);
+  endfunction
+
+  // BYPASS cleared in block 0 of a two-block bypass frame and START written at once. The frame is still sent in
+  // bypass, so the capture must skip its block 1 and take block 0 of the predistorted frame behind it.
+  localparam int BYPASS_FRAME = 1;
+  localparam int LUT_FRAME = 6;
+  localparam int LUT_TABLE = 1;
+
+  // block 1 of the bypass frame reaches the capture tap 299 cycles after dac_valid rises
+  localparam int BLOCK_1_AT_TAP = 299;
+
+  task automatic bypass_cleared_in_frame();
+    string label;
+    string where;
+    logic [31:0] value;
+    int started;
+    int result;
+    int run;
+    int position;
+    int wrong;
+    int first;
+    int found;
+    bit bypassed;
+
+    label = "START after BYPASS cleared in block 0";
+    write_register(CTRL, ctrl_value(1, 1'b0, 1'b1));
+    load_master(LUT_TABLE);
+    copy_and_wait("copy of the gains near full scale");
+    unity_amplifier();
+    write_register(OBS_DELAY, OBS_DELAY_SETTING);
+    clear_sticky();
+    send_frame(BYPASS_FRAME);
+    send_frame(LUT_FRAME);
+    wait_rise(4000, label);
+    run = next_run;
+    write_register(CTRL, ctrl_value(2, 1'b1, 1'b0));
+    command(START);
+    started = int'(u_dac.cycle - u_dac.run_rise[run % u_dac.RUNS]);
+    if (started >= BLOCK_1_AT_TAP) begin
+      fail($sformatf("%s: START written %0d cycles after dac_valid rose, after block 1 reached the capture", label,
+                     started));
+    end
+    expect_status(RUN_BUSY | START_REFUSED, RUN_BUSY, {label, ": START"});
+
+    slots_clear();
+    slot_add(BYPASS_FRAME, -1, -1, 1'b0, 1'b0);
+    slot_add(LUT_FRAME, -1, -1, 1'b0, 1'b0);
+    expect_slots(400, 20000, label);
+    if (u_dac.run_length[run % u_dac.RUNS] != frame_length(BYPASS_FRAME) + frame_length(LUT_FRAME)) begin
+      fail($sformatf("%s: dac_valid high for %0d cycles, frames %0d and %0d back to back expected", label,
+                     u_dac.run_length[run % u_dac.RUNS], BYPASS_FRAME, LUT_FRAME));
+      return;
+    end
+    wait_run_end(label, result);
+    wait_status(DONE_OUTSTANDING, 32'h0, 100, label, value);
+    note($sformatf("%s: START written %0d cycles after dac_valid rose, RESULT %0d", label, started, result));
+
+    read_placed_capture();
+    position = u_dac.run_start[run % u_dac.RUNS] + frame_length(BYPASS_FRAME);
+    wrong = placed_differences(position, LUT_TABLE, 1'b0, first);
+    if (wrong > 0) begin
+      found = placed_cycle(run, LUT_TABLE, bypassed);
+      if (found < 0) begin
+        where = "the capture is found nowhere in the two frames";
+      end else if (found < frame_length(BYPASS_FRAME)) begin
+        where = placed_where(bypassed, BYPASS_FRAME, found);
+      end else begin
+        where = placed_where(bypassed, LUT_FRAME, found - frame_length(BYPASS_FRAME));
+      end
+      fail($sformatf("%s: input capture is not block 0 of frame %0d, %0d of %0d samples differ, first %s; %s", label,
+                     LUT_FRAME, wrong, 4 * PLACED_WORDS - 1, placed_text(position, first, LUT_TABLE), where));
+    end
+  endtask
+
   task automatic test_bypass();
     load_case("bypass", 1'b1, 1'b0);
 
@@ -1585,6 +1757,8 @@ module holtite_dpd_tb;
     join
     expect_run(4, 1, 4000, "frame ready during a copy");
     expect_status(COPY_PENDING | MASTER_DIRTY | COPY_REFUSED, 32'h0, "after a copy with no frame running");
+
+    bypass_cleared_in_frame();
   endtask
 
   task automatic adapt_once(input int frame, input int subcase, input string label);
@@ -1953,6 +2127,94 @@ module holtite_dpd_tb;
     next_run = u_dac.runs;
   endtask
 
+  // the obs side can still write the obs capture while its done toggle is outstanding, so the capture is refused
+  task automatic expect_obs_capture_refused(input int code, input string label);
+    logic [31:0] status_before;
+    logic [31:0] status_after;
+    logic [31:0] low;
+    logic [31:0] high;
+
+    clear_sticky();
+    read_status(status_before);
+    read_register(CAPTURE_OBS + 12'(2 * CHECK_FIRST_WORD), low);
+    read_register(CAPTURE_OBS + 12'(2 * CHECK_FIRST_WORD + 1), high);
+    read_status(status_after);
+    if ((status_before & (RUN_BUSY | RESULT | DONE_OUTSTANDING | BUSY_ACCESS)) !=
+        (result_field(code) | DONE_OUTSTANDING) || (status_after & DONE_OUTSTANDING) == 0) begin
+      fail($sformatf("%s: STATUS %h before and %h after the CAPTURE_OBS reads, RESULT %0d and DONE_OUTSTANDING expected",
+                     label, status_before, status_after, code));
+    end else if (low !== '0 || high !== '0 || (status_after & BUSY_ACCESS) == 0) begin
+      fail($sformatf("%s: CAPTURE_OBS word %0d reads %h with DONE_OUTSTANDING high, then STATUS %h, %s", label,
+                     CHECK_FIRST_WORD, {high, low}, status_after, "zero and BUSY_ACCESS expected"));
+    end
+  endtask
+
+  // the input captures are owned only until the result, so they read as block 0 of the run's first frame
+  task automatic expect_input_capture_open(input int run, input string label);
+    logic [31:0] value;
+    int wrong;
+    int first;
+
+    clear_sticky();
+    read_placed_capture();
+    read_status(value);
+    if (value & BUSY_ACCESS) begin
+      fail($sformatf("%s: CAPTURE_A and CAPTURE_B reads after the result set BUSY_ACCESS, STATUS %h", label, value));
+    end
+    wrong = placed_differences(u_dac.run_start[run % u_dac.RUNS], 0, 1'b0, first);
+    if (wrong > 0) begin
+      fail($sformatf("%s: input capture is not block 0 of the run, %0d of %0d samples differ, first %s", label, wrong,
+                     4 * PLACED_WORDS - 1, placed_text(u_dac.run_start[run % u_dac.RUNS], first, 0)));
+    end
+  endtask
+
+  // abort in the observation with the window 1023 obs cycles after the trigger, frames running through it
+  localparam int LATE_OBS_DELAY = 1023;
+  localparam int LATE_ABORT_WAIT = 140;
+
+  task automatic abort_before_late_window();
+    string label;
+    logic [31:0] value;
+    longint rise_obs;
+    int run;
+    int offset;
+    bit located;
+
+    label = "abort before an obs window 1023 cycles late";
+    write_register(OBS_DELAY, LATE_OBS_DELAY);
+    clear_sticky();
+    command(START);
+    slots_clear();
+    for (int f = 0; f < 5; f++) begin
+      send_frame(f % 3);
+      slot_add(f % 3, -1, -1, 1'b0, 1'b0);
+    end
+    wait_rise(4000, label);
+    rise_obs = u_pa.obs_count;
+    run = next_run;
+    core_cycles(LATE_ABORT_WAIT);
+    command(ABORT);
+    expect_obs_capture_refused(RESULT_ABORT, label);
+    expect_input_capture_open(run, label);
+
+    // once the done has returned, the obs capture holds the window as the bus carried it
+    wait_status(DONE_OUTSTANDING, 32'h0, 100, label, value);
+    clear_sticky();
+    locate_in_log(rise_obs + LATE_OBS_DELAY, offset, located);
+    read_status(value);
+    if (!located || (value & BUSY_ACCESS)) begin
+      fail($sformatf("%s: CAPTURE_OBS words %0d to %0d after the done returned match no obs bus window %s, STATUS %h",
+                     label, CHECK_FIRST_WORD, CHECK_FIRST_WORD + 3, "near its place", value));
+    end else if (u_pa.log_word[(rise_obs + LATE_OBS_DELAY + offset + CHECK_FIRST_WORD) % u_pa.LOG_DEPTH] == '0) begin
+      fail($sformatf("%s: obs window at obs cycle %0d after dac_valid rose carries no frame", label,
+                     LATE_OBS_DELAY + offset));
+    end else begin
+      note($sformatf("%s: window starts %0d obs cycles after dac_valid rises", label, LATE_OBS_DELAY + offset));
+    end
+    expect_slots(400, 20000, label);
+    write_register(OBS_DELAY, OBS_DELAY_SETTING);
+  endtask
+
   task automatic test_owned();
     logic [31:0] value;
     int result;
@@ -1992,6 +2254,12 @@ module holtite_dpd_tb;
       fail($sformatf("obs_clk stopped: RESULT %0d, expected %0d", result, RESULT_TIMEOUT));
     end
     expect_status(DONE_OUTSTANDING | MASTER_DIRTY, DONE_OUTSTANDING, "after the timeout");
+    expect_input_capture_open(next_run - 1, "after the timeout");
+    expect_obs_capture_refused(RESULT_TIMEOUT, "after the timeout");
+    clear_sticky();
+    write_register(CAPTURE_OBS + 12'd5, 32'h5A5A_5A5A);
+    expect_status(BUSY_ACCESS | DONE_OUTSTANDING, BUSY_ACCESS | DONE_OUTSTANDING,
+                  "CAPTURE_OBS write while the done is outstanding");
     clear_sticky();
     command(START);
     expect_status(RUN_BUSY | START_REFUSED, START_REFUSED, "START while the done is outstanding");
@@ -2020,6 +2288,7 @@ module holtite_dpd_tb;
     command(START);
     expect_status(RUN_BUSY | START_REFUSED, RUN_BUSY, "START once the done returned");
     command(ABORT);
+    abort_before_late_window();
 
     // obs_valid low through the window
     obs_valid = 1'b0;

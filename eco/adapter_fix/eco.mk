@@ -1,6 +1,7 @@
 # ECO adapter_fix on the grade's routed database: the done toggle of the observation capture leaves with the write of
-# the last word, and the shift and overflow mask of an LMS pair travel with it. The patched copy is release 1.2's with
-# the fix on top, and the layout is signed off at the grade's period and at the release period.
+# the last word, the shift and overflow mask of an LMS pair travel with it, a run arms only on a frame sent without
+# bypass, and CAPTURE_OBS stays owned while a done toggle is outstanding. The patched copy is release 1.2's with the
+# fix on top, and the layout is signed off at the grade's period and at the release period.
 FIX_NAME := adapter_fix
 FIX_DIR := build/eco/$(FIX_NAME)
 FIX_SRC := $(FIX_DIR)/src

@@ -160,6 +160,110 @@ place_near $sent_inverter [inst_center $sent]
 lappend new_flops $sent
 puts "eco_func: done toggle leaves through [$sent getName] into [$leaving_inst getName]/$leaving_pin"
 
+# A loaded cell that drives a net, found among the loads of one net together with a second input net, both taken
+# back through buffers.
+proc gate_of {first second pattern} {
+  set found {}
+  foreach iterm [$first getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set gate [$iterm getInst]
+    if {![string match $pattern [[$gate getMaster] getName]] || [lsearch $found $gate] >= 0} continue
+    foreach other [$gate getITerms] {
+      if {[$other isInputSignal] && [$other getNet] ne "NULL" && [buffered_source [$other getNet]] eq $second} {
+        lappend found $gate
+        break
+      }
+    }
+  }
+  if {[llength $found] != 1} { error "eco_func: [llength $found] $pattern cells join [$first getName] and [$second getName]" }
+  return [lindex $found 0]
+}
+
+# every load of a net moved to a new net
+proc move_loads {from to} {
+  foreach iterm [$from getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    disconnect $inst $pin
+    connect $inst $pin $to
+  }
+}
+
+# Arming skips a frame sent in bypass. The block start into the adapter's control, the AND of the resampler's stage
+# valid and block flags, is gated with the bypass flag of the same stage.
+set resampler u_tx_path.chip_resampler/
+set valid_n [pin_net [find_inst "${resampler}x_valid\$_SDFF_PP0_"] QN]
+set block_start_n [pin_net [find_inst "${resampler}block\\\[3\\\]\$_DFF_P_"] QN]
+set bypass_n [pin_net [find_inst "${resampler}x_bypass\$_DFF_P_"] QN]
+set block_gate [gate_of $block_start_n $valid_n NOR2*]
+set block_start [pin_net $block_gate Y]
+foreach iterm [$block_start getITerms] {
+  if {[$iterm isInputSignal] && ![string match u_adapter.control/* [[$iterm getInst] getName]]} {
+    error "eco_func: the block start also drives [[$iterm getInst] getName]"
+  }
+}
+set armed_gate [new_inst AND2x2_ASAP7_75t_L block_start_sent]
+set armed_start [new_net block_start_sent]
+move_loads $block_start $armed_start
+connect $armed_gate A $block_start
+connect $armed_gate B $bypass_n
+connect $armed_gate Y $armed_start
+place_near $armed_gate [inst_center $block_gate]
+puts "eco_func: block start [$block_start getName] gated with [$bypass_n getName] in [$armed_gate getName]"
+
+# CAPTURE_OBS stays refused while a done toggle is outstanding. The register port's not-refused term, shared by the
+# capture read enables and the refusal flags, is gated with the CAPTURE_OBS decode and the outstanding toggle, the
+# XOR of the trigger and done-seen registers. The decode is the input of the obs read enable's gate that the capture
+# read enable's gate does not share.
+set registers u_adapter.registers/
+set obs_gate [driver_inst [buffered_source [pin_net [find_inst "${registers}obs_read\$_SDFF_PP0_"] D]] AND*]
+set capture_gate [driver_inst [buffered_source [pin_net [find_inst "${registers}capture_read_a\$_SDFF_PP0_"] D]] AND*]
+set shared {}
+set obs_hit ""
+foreach iterm [$obs_gate getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set net [$iterm getNet]
+  set common 0
+  foreach other [$capture_gate getITerms] {
+    if {[$other isInputSignal] && [$other getNet] eq $net} { set common 1 }
+  }
+  if {$common} { lappend shared $net } else { set obs_hit $net }
+}
+set not_refused ""
+foreach net $shared {
+  set cone [fanin_registers $net 6]
+  if {[lsearch -glob $cone u_adapter.copy/copy_pending*] >= 0 || [lsearch -glob $cone u_adapter.control/state*] >= 0} {
+    lappend not_refused $net
+  }
+}
+if {[llength $not_refused] != 1 || $obs_hit eq ""} { error "eco_func: register port gates do not show one not-refused term and one decode" }
+set not_refused [lindex $not_refused 0]
+set decode_registers [fanin_registers $obs_hit 4]
+if {$decode_registers eq ""} { error "eco_func: the CAPTURE_OBS decode reads no register" }
+foreach register $decode_registers {
+  if {![string match "${registers}request_address*" $register]} { error "eco_func: the CAPTURE_OBS decode reads $register" }
+}
+set trigger_n [pin_net [find_inst "u_adapter.control/trigger_toggle\$_SDFFE_PP0P_"] QN]
+set done_seen_n [pin_net [find_inst "u_adapter.control/done_seen\$_SDFFE_PP0P_"] QN]
+set outstanding [pin_net [gate_of $trigger_n $done_seen_n XOR2*] Y]
+
+set owned_gate [new_inst NAND2x1_ASAP7_75t_L obs_owned_n]
+set owned_n [new_net obs_owned_n]
+set allowed_gate [new_inst AND2x2_ASAP7_75t_L not_refused]
+set allowed [new_net not_refused]
+move_loads $not_refused $allowed
+connect $owned_gate A $obs_hit
+connect $owned_gate B $outstanding
+connect $owned_gate Y $owned_n
+connect $allowed_gate A $not_refused
+connect $allowed_gate B $owned_n
+connect $allowed_gate Y $allowed
+set refused_driver [[$not_refused getFirstOutput] getInst]
+place_near $allowed_gate [inst_center $refused_driver]
+place_near $owned_gate [inst_center $allowed_gate]
+puts "eco_func: not-refused term [$not_refused getName] gated with decode [$obs_hit getName] and outstanding [$outstanding getName]"
+
 # Each new flop follows the nearest flop of the shortest chain of its own domain, the nearest such chain on a tie,
 # so that the chains of a domain stay within one flop of each other as the floorplan check requires. Its scan
 # input takes the net at the successor's pin, so that a hold buffer of the hop stays in front of it.

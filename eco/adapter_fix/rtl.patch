@@ -1,6 +1,22 @@
 --- a/rtl/adapter.sv
 +++ b/rtl/adapter.sv
-@@ -263,7 +263,7 @@
+@@ -27,6 +27,7 @@
+   input  logic [47:0] x_q,
+   input  logic        x_valid,
+   input  logic        x_block_start,
++  input  logic        x_bypass,
+   input  logic        underrun_set,
+   input  logic [7:0]  tx_latency,
+   input  logic        tx_latency_set
+@@ -196,6 +197,7 @@
+     .align_min      (align_min),
+     .x_valid        (x_valid),
+     .x_block_start  (x_block_start),
++    .x_bypass       (x_bypass),
+     .crossing_stop  (core_stop),
+     .crossing_clear (core_clear),
+     .done_sync      (done_sync),
+@@ -263,7 +265,7 @@
      .obs_i          (obs_i),
      .obs_q          (obs_q),
      .obs_valid      (obs_valid),
@@ -9,6 +25,53 @@
      .done_error     (done_error),
      .write_enable   (obs_write),
      .write_address  (obs_write_address),
+--- a/rtl/adapter_control.sv
++++ b/rtl/adapter_control.sv
+@@ -7,6 +7,7 @@
+   input  logic [7:0]  align_min,
+   input  logic        x_valid,
+   input  logic        x_block_start,
++  input  logic        x_bypass,
+   input  logic        crossing_stop,
+   input  logic        crossing_clear,
+   input  logic        done_sync,
+@@ -53,7 +54,9 @@
+   logic        waiting;
+ 
+   assign busy = (state != IDLE);
+-  assign begin_capture = (state == ARM) && x_block_start && x_valid && !abort && !crossing_stop;
++  // BYPASS is sampled at frame starts, so a START just after it is cleared can meet a frame still sent in bypass.
++  // Arming skips the block starts of such a frame.
++  assign begin_capture = (state == ARM) && x_block_start && x_valid && !x_bypass && !abort && !crossing_stop;
+   assign done_edge = (done_sync != done_seen) && !crossing_stop;
+   assign outstanding = (trigger_toggle != done_seen);
+   assign waiting = (state == ARM) || (state == OBSERVE);
+--- a/rtl/holtite_dpd.sv
++++ b/rtl/holtite_dpd.sv
+@@ -171,6 +171,7 @@
+   logic [47:0] x_q;
+   logic        x_valid;
+   logic        x_block_start;
++  logic        x_bypass;
+   logic        underrun_set;
+   logic [7:0]  tx_latency;
+   logic        tx_latency_set;
+@@ -198,6 +199,7 @@
+     .x_q            (x_q),
+     .x_valid        (x_valid),
+     .x_block_start  (x_block_start),
++    .x_bypass       (x_bypass),
+     .underrun_set   (underrun_set),
+     .tx_latency     (tx_latency),
+     .tx_latency_set (tx_latency_set),
+@@ -235,6 +237,7 @@
+     .x_q            (x_q),
+     .x_valid        (x_valid),
+     .x_block_start  (x_block_start),
++    .x_bypass       (x_bypass),
+     .underrun_set   (underrun_set),
+     .tx_latency     (tx_latency),
+     .tx_latency_set (tx_latency_set)
 --- a/rtl/lms_update.sv
 +++ b/rtl/lms_update.sv
 @@ -392,7 +392,11 @@
@@ -86,3 +149,42 @@
    // input and write registers
    hd_icg clock_gate (
      .clk     (clk),
+--- a/rtl/regs.sv
++++ b/rtl/regs.sv
+@@ -87,6 +87,7 @@
+   logic        hit_obs;
+   logic        master_owned;
+   logic        capture_owned;
++  logic        obs_owned;
+   logic        refused;
+   logic        refused_held;
+   logic        write_now;
+@@ -131,7 +132,9 @@
+   assign hit_obs = (request_address[11:8] == 4'h4);
+   assign master_owned = run_busy || copy_pending;
+   assign capture_owned = run_busy;
+-  assign refused = ((hit_master_0 || hit_master_1) && master_owned) || ((hit_capture_a || hit_capture_b || hit_obs) && capture_owned);
++  // after a timeout or abort the obs side may still write its macro until the done toggle returns
++  assign obs_owned = run_busy || outstanding;
++  assign refused = ((hit_master_0 || hit_master_1) && master_owned) || ((hit_capture_a || hit_capture_b) && capture_owned) || (hit_obs && obs_owned);
+   assign write_now = request && request_we;
+ 
+   always_ff @(posedge clk) begin
+--- a/rtl/tx_path.sv
++++ b/rtl/tx_path.sv
+@@ -27,6 +27,7 @@
+   output logic [47:0] x_q,
+   output logic        x_valid,
+   output logic        x_block_start,
++  output logic        x_bypass,
+ 
+   output logic        underrun_set,
+   output logic [7:0]  tx_latency,
+@@ -49,7 +50,6 @@
+   logic              x_first;
+   logic [47:0]       x_absolute_i;
+   logic [47:0]       x_absolute_q;
+-  logic              x_bypass;
+   // lanes 1 to 3 carry the same flags as lane 0, so only lane 0's are used
+   /* verilator lint_off UNUSEDSIGNAL */
+   logic [3:0]        lane_valid;

@@ -394,16 +394,15 @@
    endtask
  
    // one frame that runs dry at chip 128, with a STATUS access placed on a chosen core cycle after dac_valid rises
-@@ -1585,6 +1850,8 @@
-     join
-     expect_run(4, 1, 4000, "frame ready during a copy");
+@@ -1759,6 +2024,7 @@
      expect_status(COPY_PENDING | MASTER_DIRTY | COPY_REFUSED, 32'h0, "after a copy with no frame running");
-+
+ 
+     bypass_cleared_in_frame();
 +    format_frames();
    endtask
  
    task automatic adapt_once(input int frame, input int subcase, input string label);
-@@ -2661,6 +2928,7 @@
+@@ -2930,6 +3196,7 @@
  
      gray_core_resets(8, 9);
      test_scan_resets();
