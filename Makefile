@@ -24,7 +24,7 @@ ECO_INPUTS := flow/setup.tcl flow/eco.tcl flow/eco_shift.tcl flow/skew.tcl const
 FINAL_INPUTS := flow/setup.tcl flow/final.tcl flow/report.tcl flow/stream.py constraints/holtite_dpd.sdc constraints/func.sdc
 VIEWS_INPUTS := flow/setup.tcl flow/skew.tcl flow/views.tcl flow/views_sdc.tcl flow/views_schedule.tcl flow/views_lef.tcl flow/views_check.tcl scripts/clock_check.tcl constraints/holtite_dpd.sdc constraints/func.sdc constraints/shift.sdc constraints/skew_schedule.tsv
 
-.PHONY: release-signoff model-cross-check own-checks formal ci model-test function synth floorplan place ci-place early check-floorplan picture final-picture cts global-route route eco final gds views signoff signoff-run clean-flow FORCE
+.PHONY: release-signoff model-cross-check own-checks formal fix-formal ci model-test function synth floorplan place ci-place early check-floorplan picture final-picture cts global-route route eco final gds views signoff signoff-run clean-flow FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -206,7 +206,7 @@ early: $(BUILD)/place.odb
 
 # continuous integration: the model's self-checks and proofs, the released copy's bench with its mutants and coverage,
 # then the flow through global placement, the floorplan check and the early sign-off
-ci: model-test formal eco-formal fix-function ci-place
+ci: model-test formal eco-formal fix-formal fix-function ci-place
 
 # proofs of the crossing reset handshake: safety, a bound on reopening, and a defined state after reset;
 # then four mutants of the draw proved equivalent to the design
@@ -259,3 +259,8 @@ endif
 # them, and the layouts' folders are named in the ECOs' rules.
 signoff: $(BUILD)/final.gds $(ECO_FLOW)/final.gds $(GRADE_FLOW)/final.gds
 	$(MAKE) -k fix-signoff
+
+# the two mutant proofs whose modules the adapter fix changes, on its patched copy
+fix-formal: $(FIX_SRC)/design.json
+	python3 tests/formal/mutate.py --root $(FIX_SRC) --out $(FIX_DIR)/formal
+	sby -f --prefix $(FIX_DIR)/formal/mutants eco/$(FIX_NAME)/mutants.sby dirty request

@@ -257,8 +257,12 @@ Requests that meet
      - outcome
    * - register access to the master or a capture while the adapter owns it
      - completes at once; a read returns zero, a write is dropped; STATUS.BUSY_ACCESS is set
+   * - register access to CAPTURE_OBS while a done toggle is outstanding, after a run's result
+     - completes at once; a read returns zero, a write is dropped; STATUS.BUSY_ACCESS is set
    * - START while a run is busy, a copy is pending, the master is dirty, BYPASS is set or a done toggle is outstanding
      - refused; STATUS.START_REFUSED is set
+   * - START accepted after CTRL.BYPASS is cleared during a frame, which is still sent in bypass
+     - the run arms on the first block start of the next frame; no block of the bypassed frame is captured
    * - COPY while a run is busy or a copy is pending
      - refused; STATUS.COPY_REFUSED is set
    * - write to CTRL.BYPASS while a run is busy

@@ -287,7 +287,7 @@ Writes to CTRL.BYPASS are ignored while a run is busy.
 
 A run has these phases:
 
-1. Arm. The run waits for the next block start.
+1. Arm. The run waits for the next block start of a frame that is sent without bypass. A frame takes CTRL.BYPASS at its start, so a START accepted just after CTRL.BYPASS is cleared during a frame captures no block of that frame, and the capture begins with the next frame.
 2. Input capture. From the core cycle that carries the first sample of a block (frame cycle floor(1536 b / 5) of block b), 128 consecutive cycles of x (512 samples, x_cap(0) to x_cap(511), sample 4w + l in cycle w, lane l) are written to the two input capture macros. The trigger to the obs domain toggles at the core edge that ends this first cycle.
 3. Observation capture. The obs side captures 128 consecutive cycles of the observation bus (512 samples z_cap(0) to z_cap(511), sample 4w + l from word w, lane l). Its first word is sampled at the (OBS_DELAY + 4)th ``obs_clk`` edge after the core edge that toggles the trigger, or at the (OBS_DELAY + 5)th when the trigger's synchronizer resolves one edge late. ``obs_valid`` must be high in each of the 128 cycles. The first cycle with ``obs_valid`` low ends the observation capture with a gap error. Either way a done toggle, with the error bit, returns to core. After a full window the done toggle leaves at the obs edge that writes the window's last word into the observation capture macro, so a run that ends with result 1 always used the whole window.
 4. Alignment and LMS, below.
@@ -366,6 +366,7 @@ Master ownership
 ~~~~~~~~~~~~~~~~
 
 The adapter owns the master pair and the three capture macros from an accepted start until the run's result.
+It also owns the observation capture macro while a done toggle is outstanding (STATUS.DONE_OUTSTANDING high), because after a timeout or an abort the obs side may still be writing it.
 It also owns the master while STATUS.COPY_PENDING is high, which is from a copy's request until the lanes take its last word.
 A register access to an owned resource completes at once: a read returns zero, a write is dropped, and both set the sticky STATUS.BUSY_ACCESS.
 A register write to the master sets the master-dirty flag.

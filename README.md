@@ -54,7 +54,7 @@ These known limits fail no check:
 
 - Release 1.1's shift-mode ECO session reroutes every signal wire, because kept wires left 250 router markers that three trials did not clear. The grade adds no cell, and the fix routes the nets of the cells that it adds and the neighbouring wires that the router moves around them.
 - Every figure through an SRAM macro is an estimate, because the macros have typical views only.
-- Mutants 2, 4, 92 and 103 survive the bench of release 1.4 and are proved equivalent to the design (`make formal`, `make eco-formal`), and mutant 16 is caught by the formal check of the handshake.
+- Mutants 2, 4, 92 and 103 survive the bench of release 1.4 and are proved equivalent to the design, 4 and 92 in modules that release 1.4 keeps from release 1.1 (`make formal`), 2 and 103 on release 1.4's patched copy (`make fix-formal`), and mutant 16 is caught by the formal check of the handshake.
 - The goal on nets that the fix reroutes (at most 329) was raised from 229 after run F1 rerouted 245, and is the project's own estimate, not a limit of the specification.
 
 The run records Releases, ECO dac_format, Speed grade at 860 ps and ECO adapter_fix give the runs and commits of each release.
@@ -83,7 +83,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model's self-checks, the proofs of the crossing reset handshake and of the equivalent mutants of releases 1.1 and 1.2, the model's self-checks on release 1.4's patched copy, `signoff run signoff/holtite_dpd_adapter_fix.toml --only lock,design,bench,mutants,coverage` and `--only lock,design,bench` of its 860 ps configuration, the flow through global placement, the floorplan and scan check with its planted fault, and `signoff run --early` on the placed database.
+It runs the model's self-checks, the proofs of the crossing reset handshake and of the equivalent mutants of releases 1.1, 1.2 and 1.4, the model's self-checks on release 1.4's patched copy, `signoff run signoff/holtite_dpd_adapter_fix.toml --only lock,design,bench,mutants,coverage` and `--only lock,design,bench` of its 860 ps configuration, the flow through global placement, the floorplan and scan check with its planted fault, and `signoff run --early` on the placed database.
 Build results go to `build/`, which may be a link to a cache folder.
 
 `make signoff` builds release 1.1, the dac_format ECO on it and the speed grade on that, each to its GDS, then release 1.4 on the grade, and runs release 1.4's hand-off views, both of its sign-off runs (8 and 4 threads) beside its own checks (3 threads), and last the clock check, which reads the sign-off report (`make fix-signoff`).
