@@ -413,18 +413,19 @@ No swapped cell lies on an interface path, and the period enters no arc, so the 
 
 .. include:: integration_grade_change.inc
 
-Release 1.4: the adapter fix
+Release 1.5: the adapter fix
 ----------------------------
 
-Release 1.4 is release 1.3's layout with the ``adapter_fix`` ECO, which mends two faults of the adapter (see the specification, sections Run and LMS): the observation capture's done toggle now leaves at the obs edge that writes the window's last word, and the shift and overflow mask of each LMS pair are taken with its rounding.
-It replaces releases 1.1 to 1.3, which are withdrawn.
+Release 1.5 is release 1.3's layout with the ``adapter_fix`` ECO, which mends four faults of the adapter (see the specification, sections Run, LMS and Master ownership).
+The observation capture's done toggle leaves at the obs edge that writes the window's last word, the shift and overflow mask of each LMS pair are taken with its rounding, a run arms only on a frame sent without bypass, and CAPTURE_OBS is refused while a done toggle is outstanding.
+It replaces releases 1.1 to 1.4, which are withdrawn.
 Its ports, pins, pin order, outline, supply and the placement of every cell of release 1.3 are unchanged, which the ECO's sign-off checks against release 1.3's database.
-The ECO adds 39 scan flip-flops, 40 logic cells, three clock leaf buffers and its repair buffers in filler sites. The leaf buffers hang on the parents of existing LMS leaves, so no existing leaf carries more load.
+The ECO adds 39 scan flip-flops, 43 logic cells, three clock leaf buffers and its repair buffers in filler sites. The leaf buffers hang on the parents of existing LMS leaves, so no existing leaf carries more load.
 
 Two sign-off configurations judge the layout, one at 860 ps with the grade's limits and one at 947 ps with the release limits, so that the top may run it at either period.
 Its views are written by ``make fix-views`` into ``build/eco/adapter_fix/flow/views/`` with the SDC at 860 ps, and the abstract and timing models are committed in ``views/adapter_fix/``.
 
-In the views of run F2 (run record ECO adapter_fix), the timing models differ from the grade's by at most 1.02 ps, in the clock insertion of ``core_clk`` at SS, and no data arc moved by more than 0.60 ps.
+In the views of run 14 (run record ECO adapter_fix), the timing models differ from the grade's by at most 1.01 ps, in the clock insertion of ``core_clk`` at SS, and no data arc moved by more than 0.57 ps.
 The table lists every group of ports in which some table entry moved by 0.05 ps or more.
 
 .. include:: integration_fix_change.inc

@@ -240,22 +240,42 @@ Release 1.1's DEF and netlist from run 14 equal those in F2's build folder byte 
 The dac_format ECO and the grade followed in 68 minutes together, and their DEFs and netlists also equal F2's byte for byte.
 At this commit run 14 is building the fix, and its views and sign-off runs are still to come.
 
-Open faults
------------
+Two more faults
+---------------
 
 After F2, the patched RTL of release 1.4 was read for other crossings that announce data not yet written and other register fields that one computation reads at more than one point.
-Two were found, by reading only. Neither has a bench check yet, and neither is mended in release 1.4.
+Two more were found.
 
-CTRL.BYPASS is read twice for one run.
-``regs.sv`` refuses a START on the live bit, while the framer takes its own copy at each frame start and passes it along with the samples, and ``adapter_control.sv`` begins the capture at the next block start whatever that copy holds.
-Clearing BYPASS during block 0 of a frame and writing START then captures block 1 of the same frame, which is still sent with G0 = 4096 and G1 = 0, and the LMS updates the master as if the lanes had applied it.
+CTRL.BYPASS was read twice for one run.
+``regs.sv`` refuses a START on the live bit, while the framer takes its own copy at each frame start and passes it along with the samples, and ``adapter_control.sv`` began the capture at the next block start whatever that copy held.
+Clearing BYPASS during block 0 of a frame and writing START then captured block 1 of the same frame, which is still sent with G0 = 4096 and G1 = 0, and the LMS updated the master as if the lanes had applied it.
 No single value of BYPASS gives that result: with 1 the START is refused, and with 0 the captured block passes through the tables.
-A mend is to begin the capture only at a block start of a frame sent without bypass, which takes the resampler's bypass bit to the adapter.
 
-The observation capture macro is written after a run's result.
-``regs.sv`` gives the adapter the capture macros only while a run is busy, but after a timeout or an abort the obs side captures on until its done toggle returns (STATUS.DONE_OUTSTANDING).
-With OBS_DELAY 1023 and ABORT written in the observation phase, the obs side writes words 0 to 127 about 1,027 obs cycles later, and register reads of CAPTURE_OBS in that time are accepted and can meet a write to the same row of the two-clock macro.
-The behavioural model orders the two, so the bench cannot see the meeting, and the interface's table of requests that meet has no row for it.
-A mend is to refuse CAPTURE_OBS accesses while a done toggle is outstanding, as while a run is busy.
+The observation capture macro was written after a run's result.
+``regs.sv`` gave the adapter the capture macros only while a run is busy, but after a timeout or an abort the obs side captures on until its done toggle returns (STATUS.DONE_OUTSTANDING).
+With OBS_DELAY 1023 and ABORT written in the observation phase, the obs side writes words 0 to 127 about 1,027 obs cycles later, and register reads of CAPTURE_OBS in that time were accepted and could meet a write to the same row of the two-clock macro.
 
 Every other crossing (encoder FIFO, register port, trigger with the held delay, done with its error bit, crossing resets) and every other register field that the datapaths read (MOD, PILOTS, DAC_FORMAT, OBS_DELAY, NORM, STEP.SHIFT, ALIGN_MIN, AUTO_COPY) was found to take one value for each computation or to have its data written before it is announced.
+
+The mend is part of ``eco/adapter_fix/rtl.patch`` (commit 7a1afd5).
+The resampler's stage bypass flag goes to the adapter's control, which begins a capture only at a block start of a frame sent without bypass, and ``regs.sv`` refuses CAPTURE_OBS while a run is busy or a done toggle is outstanding.
+The specification (sections Run and Master ownership) and the interface's table of requests that meet say so.
+Neither mend adds a register.
+The edit on the layout adds three gates to the 82 cells of the first two mends: an AND2 on the block start's only load with the bypass flag's QN, and a NAND2 of the CAPTURE_OBS decode and the outstanding XOR with an AND2 on the register port's not-refused term, whose loads are the capture and obs read enables and the refusal flags.
+``eco_func.tcl`` finds each net by query from the registers around it and stops when a gate is not found exactly once.
+
+The bench's ``+test=bypass`` sends a bypassed frame and a predistorted one back to back, clears BYPASS and writes START during block 0 of the first, and requires the capture to be block 0 of the second, compared with the bench's own predistorter.
+``+test=owned`` reads and writes CAPTURE_OBS with DONE_OUTSTANDING high after a timeout and after an abort at OBS_DELAY 1023, requiring zero and BUSY_ACCESS, and after the done toggle returns requires words 16 to 19 to equal the observation bus.
+Both runs were built by Verilator from release 1.4's RTL with the new bench and from the mended RTL, outside the make rules:
+
+.. code-block:: text
+
+   release 1.4 RTL, 0.947 ns and 0.860 ns alike
+   MISMATCH START after BYPASS cleared in block 0: input capture is not block 0 of frame 6, 15 of 15 samples differ
+   MISMATCH after the timeout: CAPTURE_OBS word 16 reads 0000000000000000 with DONE_OUTSTANDING high, then STATUS 00000038, zero and BUSY_ACCESS expected
+   MISMATCH CAPTURE_OBS write while the done is outstanding: register 0x003 reads 00000038, expected 00000208 (mask 00000208)
+   MISMATCH abort before an obs window 1023 cycles late: CAPTURE_OBS word 16 reads 0000000000000000 with DONE_OUTSTANDING high, then STATUS 00000058, zero and BUSY_ACCESS expected
+   mended RTL: bypass and owned BENCH PASS at both periods
+
+On the fixed copy itself, ``make fix-function`` gave PASS for lock, design, bench (19 items), coverage (99.1% of lines, 97.7% of branches) and mutants (27 of 30 and 18 of 20 caught) at 947 ps, and for the bench at 860 ps.
+The surviving mutants are those of F2. Mutants 2 and 103 lie in ``adapter_control.sv`` and ``regs.sv``, which the mend changes, so ``make fix-formal`` proves them again on the fixed copy (commit 6bcced6), and each of its two proofs fails on a mutant that drops the new term.
