@@ -3,7 +3,9 @@ ECO adapter_fix
 
 Two faults of the adapter were found in the RTL of releases 1.1, 1.2 and 1.3 by simulation against the specification.
 Both leave wrong gains in the master while the run reports result 1.
-Release 1.4 is a functional ECO on the speed grade's routed database (release 1.3) that mends both, and the earlier releases are withdrawn.
+Release 1.4 was a functional ECO on the speed grade's routed database (release 1.3) that mends both.
+Two more faults of the same kinds were then found in release 1.4's RTL (section Two more faults).
+Release 1.5 is the same ECO with all four mends, built and signed off in run 14, and releases 1.1 to 1.4 are withdrawn.
 
 Faults
 ------
@@ -238,7 +240,7 @@ Commit 3120d16 moves the rule after the includes.
 The clone was then brought to commit 52af455, which adds F2's views and records and changes no stage's inputs, and ``make signoff`` was run again in it.
 Release 1.1's DEF and netlist from run 14 equal those in F2's build folder byte for byte, and the stamps kept that layout, so the run went on with the dac_format ECO.
 The dac_format ECO and the grade followed in 68 minutes together, and their DEFs and netlists also equal F2's byte for byte.
-At this commit run 14 is building the fix, and its views and sign-off runs are still to come.
+The clone was then brought to commit 7a1afd5 for the last two mends (section Two more faults and section Run 14: release 1.5).
 
 Two more faults
 ---------------
@@ -279,3 +281,87 @@ Both runs were built by Verilator from release 1.4's RTL with the new bench and 
 
 On the fixed copy itself, ``make fix-function`` gave PASS for lock, design, bench (19 items), coverage (99.1% of lines, 97.7% of branches) and mutants (27 of 30 and 18 of 20 caught) at 947 ps, and for the bench at 860 ps.
 The surviving mutants are those of F2. Mutants 2 and 103 lie in ``adapter_control.sv`` and ``regs.sv``, which the mend changes, so ``make fix-formal`` proves them again on the fixed copy (commit 6bcced6), and each of its two proofs fails on a mutant that drops the new term.
+
+Run 14: release 1.5
+-------------------
+
+At commit 7a1afd5 run 14's ``make signoff`` kept the grade, whose stamps were unchanged, and built the fix on it at 12 threads, with no other run on the machine.
+
+.. code-block:: text
+
+   eco_func: block start u_adapter.x_block_start gated with u_tx_path.chip_resampler/_1074_ in eco_fix_block_start_sent
+   eco_func: not-refused term u_adapter.registers/_1003_ gated with decode u_adapter.registers/net2714 and outstanding u_adapter.outstanding
+   eco_func: 85 cells added by the edit, 39 of them scan flops
+   eco: 157 cells added, 162 fillers removed, 138 nets touched
+   eco_func: wrote build/eco/adapter_fix/flow/eco_func.odb after 13.466666666666667 minutes
+   eco_fix_func: func hold at FF before -11.5 ps
+   eco_fix_func: 3 hold buffers added
+   eco_fix_func: func hold at FF after 1.3 ps
+   eco_fix_shift: 0 hold buffers added
+   final: worst setup slack at SS 10.9 ps
+   final: worst hold slack at SS 22.8 ps
+   final: worst hold slack at FF 1.4 ps
+
+``make fix-views`` then wrote the views, and its view check and the clock check at SS and FF passed.
+The run was stopped as its sign-off began, because sign-off compares the committed views with the ones that the rules rebuild, and the committed ones were F2's.
+The new views were committed (commit 834e21a) and ``make signoff`` was run again in the clone at that commit.
+It copied and synthesized the fix's patched copy again, since ``eco/adapter_fix/formal.patch`` had been added, rebuilt no layout or view, and ran both sign-off configurations, the own checks and the clock check in 43 minutes.
+
+.. code-block:: text
+
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       9 of 9 items passed, 1044 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS holtite_dpd_adapter_fix_fast_grade: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS holtite_dpd_adapter_fix: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The record check compared the run's figures with F2's in ``runs/signoff.csv`` and passed.
+The worst setup path at 860 ps is again the master table's read into ``master_write_data_0[5]`` of the LMS (+10.9 ps, +97.9 ps at 947 ps), and the worst hold path at FF is again the scan input of ``eco_fix_step_6_1`` from ``lut_g0[11]`` (+1.4 ps) in both modes.
+The goals gave 88 cells added (at most 109) and 250 nets rerouted (at most 337).
+Every own check passed:
+
+.. code-block:: text
+
+   utilization: 52.0% (placed netlist 8548.2 um2, macros 2173.6 um2, core 20599.6 um2), 10234 cells of 978.3 um2 added in layout left out
+   scan: core 12 chains of 624 to 625 flops
+   check_floorplan: pass
+   scan shift: PASS (200 s)
+   four state: PASS (27 s)
+   PASS hold buffers 5.06% of standard-cell area (under 10%)
+   PASS SLVT 1381 of 65117 cells, 2.12% (at most 32%)
+   model_cross_check SS: PASS
+   PASS core skew SS 46.8 ps (limit 80.0, scheduled offsets excluded)
+   PASS offset lms_loop SS 35.2 ps (worst member, plan 25, error +10.2, tolerance 15)
+   clock_check FF: PASS
+
+.. list-table:: Run F2 (release 1.4) and run 14 (release 1.5) at 860 ps
+   :header-rows: 1
+
+   * - figure
+     - run F2
+     - run 14
+   * - setup at SS, sign-off (ps)
+     - +11.0
+     - +10.9
+   * - hold at SS and FF, sign-off (ps)
+     - +22.4, +0.9
+     - +22.8, +1.4
+   * - hold buffers added by the fix
+     - 3
+     - 3
+   * - cells added, nets rerouted (sign-off)
+     - 85, 241
+     - 88, 250
+   * - core skew at SS and FF (ps)
+     - 46.7, 34.5
+     - 46.8, 34.8
+   * - IR drop, VDD and VSS (%)
+     - 1.79, 1.80
+     - 1.79, 1.80
+   * - power, workload (mW)
+     - 83.3
+     - 83.3
+
+The run was resumed across two sessions, so it has no single wall-clock time.
+Each resumption brought the clone forward by fast-forward only, and each stage that it kept had equal stamps, which hash the content of every input.
+

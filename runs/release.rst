@@ -33,11 +33,19 @@ Its layout was first built and signed off as ECO run C (run record ECO dac_forma
      - 35c3024
      - grade run G3, built again in runs 12 and 13
      - grade run G3 (``--release`` on commit 6fb05d4), run 12 from a fresh clone of e96ac24, run 13 from a fresh clone of 35c3024 (``--release`` on commit 35c3024)
+   * - 1.4, the first adapter fix
+     - 52af455
+     - adapter fix run F2
+     - run F2 (860 ps and 947 ps, commit 52af455)
+   * - 1.5, the adapter fix with the arming and CAPTURE_OBS mends
+     - 834e21a
+     - run 14, a fresh clone resumed across two sessions
+     - run 14 (860 ps and 947 ps, ``make signoff`` at commit 834e21a)
 
-Releases 1.1, 1.2 and 1.3 are withdrawn, because their RTL carries the two adapter faults of the run record ECO adapter_fix.
-Their layouts stay in the build as the steps under release 1.4, and their configurations and sign-off targets stay in the tree outside ``make signoff`` and CI.
-They were last signed off together in run 13, at commit 35c3024.
-At later commits the bench of their configurations carries the two checks of the fix, which their RTL fails.
+Releases 1.1 to 1.4 are withdrawn, because their RTL carries two or four of the adapter faults of the run record ECO adapter_fix.
+The layouts of 1.1 to 1.3 stay in the build as the steps under release 1.5, and their configurations and sign-off targets stay in the tree outside ``make signoff`` and CI.
+Releases 1.1 to 1.3 were last signed off together in run 13, at commit 35c3024.
+At later commits the bench of their configurations carries the checks of the fix, which their RTL fails.
 
 Run 4 was signed off on a layout built in a second working tree at 6 threads, while the Makefile's default was 4.
 Every stage now runs at 8 threads, and the grade's at 4, fixed in the Makefile.

@@ -382,14 +382,14 @@ Clocks are ideal up to placement, so hold is not judged there. The rows from the
      - 65,114
      - 9,526
      - ``adapter-fix.rst``
-   * - run 14: ``make signoff`` on a fresh clone
-     - a86a33c, then 52af455 after the Makefile fix (same build inputs)
-     - release 1.1 GDS; stopped on the ``signoff`` rule's prerequisites, then continued with the ECOs; DEFs and netlists of release 1.1, the dac_format ECO and the grade equal to F2's; building the fix
-     - +19.2 func (1.1, flow figure)
+   * - run 14: ``make signoff`` on a fresh clone, resumed across two sessions
+     - a86a33c, 52af455 after the Makefile fix, 7a1afd5 with the last two mends, 834e21a with its views
+     - release 1.5 GDS and views; DEFs and netlists of release 1.1, the dac_format ECO and the grade equal to F2's; SIGNOFF PASS at 860 ps (32 checks) and at 947 ps (30 checks); every own check passed
+     - +10.9 (sign-off, 860 ps)
      - 0
-     - +5.7 func (FF, flow figure)
+     - +1.4 (sign-off)
      - 0
-     - not judged yet
-     - not counted
-     - not measured
+     - sign-off's routing and DRC checks passed
+     - 65,117
+     - 9,527
      - ``adapter-fix.rst``
