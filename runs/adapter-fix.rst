@@ -316,6 +316,7 @@ It copied and synthesized the fix's patched copy again, since ``eco/adapter_fix/
    SIGNOFF PASS holtite_dpd_adapter_fix: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 The record check compared the run's figures with F2's in ``runs/signoff.csv`` and passed.
+The file was then renewed from run 14's layout by ``signoff run`` of each configuration with ``--record`` and ``--only lock,design,bench,size,placement,exceptions,constrained,sdc,clocks,slack,power,routing``, both SIGNOFF PARTIAL with those 12 checks passed, so that it holds run 14's figures.
 The worst setup path at 860 ps is again the master table's read into ``master_write_data_0[5]`` of the LMS (+10.9 ps, +97.9 ps at 947 ps), and the worst hold path at FF is again the scan input of ``eco_fix_step_6_1`` from ``lut_g0[11]`` (+1.4 ps) in both modes.
 The goals gave 88 cells added (at most 109) and 250 nets rerouted (at most 337).
 Every own check passed:
