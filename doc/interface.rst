@@ -255,9 +255,7 @@ Requests that meet
 
    * - meeting
      - outcome
-   * - register access to the master or a capture while the adapter owns it
-     - completes at once; a read returns zero, a write is dropped; STATUS.BUSY_ACCESS is set
-   * - register access to CAPTURE_OBS while a done toggle is outstanding, after a run's result
+   * - register access to the master or a capture while the adapter owns it, CAPTURE_OBS also while a done toggle is outstanding after a run's result
      - completes at once; a read returns zero, a write is dropped; STATUS.BUSY_ACCESS is set
    * - START while a run is busy, a copy is pending, the master is dirty, BYPASS is set or a done toggle is outstanding
      - refused; STATUS.START_REFUSED is set

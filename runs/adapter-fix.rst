@@ -366,3 +366,5 @@ Every own check passed:
 The run was resumed across two sessions, so it has no single wall-clock time.
 Each resumption brought the clone forward by fast-forward only, and each stage that it kept had equal stamps, which hash the content of every input.
 
+CI (``.ci/run``) on a clean clone of commit 6600640 with an empty home folder passed in 1,575 s, niced beside the two ``--record`` runs.
+
